@@ -19,11 +19,43 @@ TOP_SDC := constraints/sheriff_rtm.sdc
 LANE_FLOW := flow/rtm_lane/setup.tcl $(FLOW_LIB)
 TOP_FLOW := flow/sheriff_rtm/setup.tcl $(FLOW_LIB)
 
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_MACRO_LEFS := $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeram7_64x256.lef
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Stages depend on the content of the sources, through a stamp that changes only with it, so that a
+# fresh checkout of the same files rebuilds nothing.
+src = $(patsubst %,build/stamps/%.sha,$(1))
+
+build/stamps/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+FORCE:
+
 # run one OpenROAD stage script, keeping its log beside the database
 stage = $(OPENROAD) -no_init -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-.PHONY: all ci ci-flow lane top lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract \
-	top-synth top-floorplan top-pdn top-scan top-place check-floorplan floorplan-cases clean-lane clean-top
+# repair after the tree, a session a mode: f200, then shift for the scan paths' hold, then f100
+clock_repair = FLOW_LEVEL=$(1) FLOW_MODE=f200 FLOW_FROM=4_1_cts FLOW_TO=4_2_f200 \
+	  $(call stage,flow/common/clock_repair.tcl,$(2)/4_2_f200.log) && \
+	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_FROM=4_2_f200 FLOW_TO=4_3_shift \
+	  $(call stage,flow/common/clock_repair.tcl,$(2)/4_3_shift.log) && \
+	FLOW_LEVEL=$(1) FLOW_MODE=f100 FLOW_FROM=4_3_shift FLOW_TO=4_cts \
+	  $(call stage,flow/common/clock_repair.tcl,$(2)/4_cts.log)
+
+# Stream the final DEF with the cells' layouts. KLayout finds the LEFs of its technology file relative
+# to the DEF's folder, so a run-time technology file is written beside it.
+gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(2) && \
+	klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def -rd in_files="$(4)" -rd seal_file= \
+	  -rd out_file=$(2)/6_final.gds -rd tech_file=$(2)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/6_final_gds.log 2>&1 || { tail -20 $(2)/6_final_gds.log; exit 1; }
+
+.PHONY: all ci ci-flow lane top lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route \
+	lane-final lane-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final \
+	handoff check-floorplan floorplan-cases clean-lane clean-top
 
 all: lane top
 
@@ -31,13 +63,13 @@ ci:
 	bash ci/ci.sh
 
 # synthesis
-$(LANE)/1_synth.v: $(RTL) flow/synth/synth.tcl flow/lib/kit.tcl
+$(LANE)/1_synth.v: $(call src,$(RTL)) $(call src,flow/synth/synth.tcl) $(call src,flow/lib/kit.tcl)
 	@mkdir -p $(LANE)
 	@echo "flow: rtm_lane synthesis"
 	@SYNTH_TOP=rtm_lane SYNTH_OUT_DIR=$(LANE) SYNTH_PERIOD_PS=888.889 SYNTH_FILES="$(RTL)" \
 	  $(YOSYS) -c flow/synth/synth.tcl > $(LANE)/1_synth.log 2>&1 || { tail -40 $(LANE)/1_synth.log; exit 1; }
 
-$(TOP)/1_synth.v: $(RTL) flow/synth/synth.tcl flow/lib/kit.tcl
+$(TOP)/1_synth.v: $(call src,$(RTL)) $(call src,flow/synth/synth.tcl) $(call src,flow/lib/kit.tcl)
 	@mkdir -p $(TOP)
 	@echo "flow: sheriff_rtm synthesis"
 	@SYNTH_TOP=sheriff_rtm SYNTH_BLACKBOXES=rtm_lane SYNTH_OUT_DIR=$(TOP) SYNTH_PERIOD_PS=888.889 \
@@ -48,29 +80,53 @@ $(LANE)/synth_stats.txt: $(LANE)/1_synth.v
 $(TOP)/synth_stats.txt: $(TOP)/1_synth.v
 
 # lane
-$(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(TOP)/synth_stats.txt flow/rtm_lane/floorplan.tcl $(LANE_FLOW)
+$(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(TOP)/synth_stats.txt $(call src,flow/rtm_lane/floorplan.tcl) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/floorplan.tcl,$(LANE)/2_1_floorplan.log)
 
-$(LANE)/2_2_pdn.odb: $(LANE)/2_1_floorplan.odb flow/rtm_lane/pdn.tcl $(LANE_FLOW)
+$(LANE)/2_2_pdn.odb: $(LANE)/2_1_floorplan.odb $(call src,flow/rtm_lane/pdn.tcl) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/pdn.tcl,$(LANE)/2_2_pdn.log)
 
-$(LANE)/2_3_scan.odb: $(LANE)/2_2_pdn.odb flow/rtm_lane/taps_scan.tcl $(LANE_FLOW)
+$(LANE)/2_3_scan.odb: $(LANE)/2_2_pdn.odb $(call src,flow/rtm_lane/taps_scan.tcl) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/taps_scan.tcl,$(LANE)/2_3_scan.log)
 
-$(LANE)/3_1_global_place.odb: $(LANE)/2_3_scan.odb flow/rtm_lane/global_place.tcl $(LANE_SDC) $(LANE_FLOW)
+$(LANE)/3_1_global_place.odb: $(LANE)/2_3_scan.odb $(call src,flow/rtm_lane/global_place.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/global_place.tcl,$(LANE)/3_1_global_place.log)
 
-$(LANE)/3_place.odb: $(LANE)/3_1_global_place.odb flow/rtm_lane/place.tcl $(LANE_SDC) $(LANE_FLOW)
+$(LANE)/3_place.odb: $(LANE)/3_1_global_place.odb $(call src,flow/rtm_lane/place.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/place.tcl,$(LANE)/3_place.log)
 
-# timing views in a session a corner
-$(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib &: $(LANE)/3_place.odb flow/rtm_lane/abstract.tcl $(LANE_SDC) $(LANE_FLOW)
+# clock tree, routing and the final database
+COMMON_FLOW := flow/common/clock_repair.tcl
+$(LANE)/4_1_cts.odb: $(LANE)/3_place.odb $(call src,flow/rtm_lane/clock.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
+	@$(call stage,flow/rtm_lane/clock.tcl,$(LANE)/4_1_cts.log)
+
+$(LANE)/4_cts.odb: $(LANE)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
+	@$(call clock_repair,rtm_lane,$(LANE))
+
+$(LANE)/5_1_global_route.odb: $(LANE)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
+	@FLOW_LEVEL=rtm_lane $(call stage,flow/common/global_route.tcl,$(LANE)/5_1_global_route.log)
+
+$(LANE)/5_route.odb: $(LANE)/5_1_global_route.odb $(call src,flow/common/route.tcl) $(call src,$(LANE_FLOW))
+	@FLOW_LEVEL=rtm_lane $(call stage,flow/common/route.tcl,$(LANE)/5_route.log)
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: $(LANE)/5_route.odb \
+    $(call src,flow/common/final.tcl) $(call src,$(LANE_FLOW))
+	@FLOW_LEVEL=rtm_lane $(call stage,flow/common/final.tcl,$(LANE)/6_final.log)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def
+	@$(call gds,rtm_lane,$(LANE),$(KIT_LEFS),$(KIT_GDS))
+
+# timing views from the routed lane, in a session a corner
+$(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib &: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) \
+    $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
 	@FLOW_CORNER=ss $(call stage,flow/rtm_lane/abstract.tcl,$(LANE)/abstract_slow.log)
 
-$(LANE)/rtm_lane_typical.lib: $(LANE)/3_place.odb flow/rtm_lane/abstract.tcl $(LANE_SDC) $(LANE_FLOW)
+$(LANE)/rtm_lane_typical.lib: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) $(call src,$(LANE_SDC)) \
+    $(call src,$(LANE_FLOW))
 	@FLOW_CORNER=tt $(call stage,flow/rtm_lane/abstract.tcl,$(LANE)/abstract_typical.log)
 
-$(LANE)/rtm_lane_fast.lib: $(LANE)/3_place.odb flow/rtm_lane/abstract.tcl $(LANE_SDC) $(LANE_FLOW)
+$(LANE)/rtm_lane_fast.lib: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) $(call src,$(LANE_SDC)) \
+    $(call src,$(LANE_FLOW))
 	@FLOW_CORNER=ff $(call stage,flow/rtm_lane/abstract.tcl,$(LANE)/abstract_fast.log)
 
 LANE_VIEWS := $(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib $(LANE)/rtm_lane_typical.lib $(LANE)/rtm_lane_fast.lib
@@ -80,31 +136,93 @@ lane-floorplan: $(LANE)/2_1_floorplan.odb
 lane-pdn: $(LANE)/2_2_pdn.odb
 lane-scan: $(LANE)/2_3_scan.odb
 lane-place: $(LANE)/3_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-abstract: $(LANE_VIEWS)
-lane: lane-abstract
+lane: lane-final lane-abstract
 
 # top, with the placed lane as a block
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEWS) flow/sheriff_rtm/floorplan.tcl $(TOP_FLOW)
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEWS) $(call src,flow/sheriff_rtm/floorplan.tcl) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/floorplan.tcl,$(TOP)/2_1_floorplan.log)
 
-$(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb flow/sheriff_rtm/pdn.tcl $(TOP_FLOW)
+$(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb $(call src,flow/sheriff_rtm/pdn.tcl) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/pdn.tcl,$(TOP)/2_2_pdn.log)
 
-$(TOP)/2_3_scan.odb: $(TOP)/2_2_pdn.odb flow/sheriff_rtm/taps_scan.tcl $(TOP_FLOW)
+$(TOP)/2_3_scan.odb: $(TOP)/2_2_pdn.odb $(call src,flow/sheriff_rtm/taps_scan.tcl) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/taps_scan.tcl,$(TOP)/2_3_scan.log)
 
-$(TOP)/3_1_global_place.odb: $(TOP)/2_3_scan.odb flow/sheriff_rtm/global_place.tcl $(TOP_SDC) $(TOP_FLOW)
+$(TOP)/3_1_global_place.odb: $(TOP)/2_3_scan.odb $(call src,flow/sheriff_rtm/global_place.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/global_place.tcl,$(TOP)/3_1_global_place.log)
 
-$(TOP)/3_place.odb: $(TOP)/3_1_global_place.odb flow/sheriff_rtm/place.tcl $(TOP_SDC) $(TOP_FLOW)
+$(TOP)/3_place.odb: $(TOP)/3_1_global_place.odb $(call src,flow/sheriff_rtm/place.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/place.tcl,$(TOP)/3_place.log)
+
+$(TOP)/4_1_cts.odb: $(TOP)/3_place.odb $(call src,flow/sheriff_rtm/clock.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@$(call stage,flow/sheriff_rtm/clock.tcl,$(TOP)/4_1_cts.log)
+
+$(TOP)/4_cts.odb: $(TOP)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@$(call clock_repair,sheriff_rtm,$(TOP))
+
+$(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/global_route.tcl,$(TOP)/5_1_global_route.log)
+
+$(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(call src,flow/common/route.tcl) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/route.tcl,$(TOP)/5_route.log)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb \
+    $(call src,flow/common/final.tcl) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/final.tcl,$(TOP)/6_final.log)
+
+# the macros have no layout in the kit, so their cells stay empty
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/rtm_lane.lef
+	@GDS_ALLOW_EMPTY='fakeram7_.*' \
+	  $(call gds,sheriff_rtm,$(TOP),$(KIT_LEFS) $(KIT_MACRO_LEFS) $(abspath $(LANE)/rtm_lane.lef),$(KIT_GDS) $(abspath $(LANE)/6_final.gds))
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
 top-scan: $(TOP)/2_3_scan.odb
 top-place: $(TOP)/3_place.odb
-top: top-place
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top: top-final
+
+# hand-off views of the block for the chip: GDS, LEF, Liberty a corner, netlists, parasitics and the
+# constraints of each mode as the final layout resolves them
+HANDOFF := build/handoff/sheriff_rtm
+TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE)/6_final.spef $(LANE_VIEWS) \
+	flow/sheriff_rtm/abstract.tcl $(TOP_SDC) $(TOP_FLOW)
+
+$(HANDOFF)/sheriff_rtm.lef $(HANDOFF)/sheriff_rtm_slow.lib &: $(TOP_VIEW_INPUTS)
+	@FLOW_CORNER=ss $(call stage,flow/sheriff_rtm/abstract.tcl,$(TOP)/abstract_slow.log)
+
+$(HANDOFF)/sheriff_rtm_typical.lib: $(TOP_VIEW_INPUTS)
+	@FLOW_CORNER=tt $(call stage,flow/sheriff_rtm/abstract.tcl,$(TOP)/abstract_typical.log)
+
+$(HANDOFF)/sheriff_rtm_fast.lib: $(TOP_VIEW_INPUTS)
+	@FLOW_CORNER=ff $(call stage,flow/sheriff_rtm/abstract.tcl,$(TOP)/abstract_fast.log)
+
+$(HANDOFF)/sheriff_rtm_%.sdc: $(TOP)/6_final.odb $(LANE_VIEWS) $(call src,flow/common/sdc.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=$* $(call stage,flow/common/sdc.tcl,$(TOP)/sdc_$*.log)
+
+$(HANDOFF)/sheriff_rtm.gds: $(TOP)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: build/%/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.spef: build/%/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF)/sheriff_rtm.gds $(HANDOFF)/sheriff_rtm.lef \
+	$(foreach role,slow typical fast,$(HANDOFF)/sheriff_rtm_$(role).lib) \
+	$(foreach mode,f200 f100 shift,$(HANDOFF)/sheriff_rtm_$(mode).sdc) \
+	$(foreach level,sheriff_rtm rtm_lane,$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef)
 
 # CI: the lane through placement with its checks, and the top's netlist for the early sign-off run
 ci-flow:

@@ -48,8 +48,8 @@ finish() {
 # model, RTL and bench, beside the lane's flow through placement with its floorplan check and the top's
 # netlist with the lanes as black boxes
 start model /usr/bin/python3 -m unittest discover -s model/tests -t .
-start function_top signoff run signoff/sheriff_rtm.toml --only lock,design,bench,mutants --out "$out/function_top"
-start function_lane signoff run signoff/rtm_lane.toml --only lock,design,bench,mutants --out "$out/function_lane"
+start function_top signoff run signoff/sheriff_rtm.toml --only lock,design,bench,coverage,mutants --out "$out/function_top"
+start function_lane signoff run signoff/rtm_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function_lane"
 start flow make ci-flow
 start floorplan_cases make floorplan-cases
 finish

@@ -118,8 +118,9 @@ if {$mode eq "shift"} {
 # to start its paths, and a bound of one core period in place of the ordinary check.
 set outside [at_mean_arrival $core_clock]
 set_input_delay {*}$outside [by_mode 0.0 0.0 4000.0] [get_ports lane_id*]
-# lane_id is tied at the top and never changes, so any bound serves; one core period keeps its buffering ordinary.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports lane_id*]
+# lane_id is tied at the top and never changes, so any bound serves. One period of the core clock keeps its
+# buffering ordinary, and in shift that period follows the 4 ns input budget.
+set_max_delay -ignore_clock_latency [by_mode $core_period $core_period $scan_period] -from [get_ports lane_id*]
 # lane_id is static, so it has no hold requirement
 set_false_path -hold -from [get_ports lane_id*]
 

@@ -144,15 +144,18 @@ if {$mode eq "shift"} {
 
 # resets
 # Resets assert asynchronously and release through two-flop synchronizers in the top and in every lane.
-# One core period from the pin lets a release reach every synchronizer of the block within one cycle.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {cclk_rst_n lclk_rst_n rclk_rst_n}]
+# One core period from the pin lets a release reach every synchronizer of the block within one cycle. In shift
+# the bounds are one scan period, because the release follows the 4 ns input budget there.
+set reset_bound [by_mode $core_period $core_period $scan_period]
+set lane_reset_bound [by_mode 444.5 444.5 $scan_period]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {cclk_rst_n lclk_rst_n rclk_rst_n}]
 # the synchronizers resolve the release, so there is no hold requirement against their clocks
 set_false_path -hold -from [get_ports {cclk_rst_n lclk_rst_n rclk_rst_n}]
 # Every lane synchronizes the resets again and takes half a core period from its own pin, so the top keeps the
 # other half. The lane pins have no timing check in the lane's view, so they are named as endpoints here.
 set lane_resets [get_pins {g_lane*.u_lane/cclk_rst_n g_lane*.u_lane/lclk_rst_n}]
-set_max_delay -ignore_clock_latency 444.5 -from [get_ports {cclk_rst_n lclk_rst_n}] -to $lane_resets
-set_max_delay -ignore_clock_latency 444.5 -to $lane_resets
+set_max_delay -ignore_clock_latency $lane_reset_bound -from [get_ports {cclk_rst_n lclk_rst_n}] -to $lane_resets
+set_max_delay -ignore_clock_latency $lane_reset_bound -to $lane_resets
 # lane reset pins, released through the lanes' own synchronizers
 set_false_path -hold -to $lane_resets
 # The lanes' views carry setup checks on their reset pins, and a check is timed only from a clocked start, so

@@ -59,6 +59,58 @@ proc read_timing {corner {extra_libs {}}} {
   }
 }
 
+# Several corners in one session for repair. Each corner keeps the names of its own libraries for its
+# scenes, and the macros' typical view, read once, serves all of them. The kit's cells are read first,
+# because the first library sets the units (ps and fF) and the macros' views are in ns and pF.
+proc read_corners {corners {extra_libs {}}} {
+  global corner_libs
+  set corner_libs [dict create]
+  set macros {}
+  foreach corner $corners {
+    set before [lmap lib [get_libs -quiet *] {get_name $lib}]
+    set extra [expr {[dict exists $extra_libs $corner] ? [dict get $extra_libs $corner] : {}}]
+    foreach lib [concat [kit_cell_libs $corner] $extra] {
+      read_liberty $lib
+    }
+    set names {}
+    foreach lib [get_libs *] {
+      if {[get_name $lib] ni $before} {
+        lappend names [get_name $lib]
+      }
+    }
+    dict set corner_libs $corner $names
+    if {$macros eq ""} {
+      set before [lmap lib [get_libs *] {get_name $lib}]
+      foreach lib [kit_macro_libs] {
+        read_liberty $lib
+      }
+      foreach lib [get_libs *] {
+        if {[get_name $lib] ni $before} {
+          lappend macros [get_name $lib]
+        }
+      }
+    }
+  }
+  dict for {corner names} $corner_libs {
+    dict set corner_libs $corner [concat $names $macros]
+  }
+}
+
+# One mode a session, with a scene at each corner. The scenes come first, so that the SDC's mean clock
+# arrivals are measured on them once the tree is built. Several modes can't share a session then, because
+# the arrivals would mix their clocks.
+proc define_mode_corners {sdc mode corners} {
+  global corner_libs
+  set_mode $mode
+  set scenes {}
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
+    lappend scenes ${mode}_$corner
+  }
+  read_constraints $sdc $mode $mode
+  return $scenes
+}
+
 proc stage_db {name} {
   global build_dir
   return $build_dir/$name.odb

@@ -5,16 +5,18 @@ stage_start $level abstract_$role
 
 # One corner a session: with several loaded, every view gets the slow corner's clock-to-output.
 read_timing $corner
-load_stage 3_place
+load_stage 6_final
 
 # The view is written without drivers, which write_timing_model would add to every arc, and with both
 # lane clocks, the scan clock and the scan paths live, so that one view serves every mode of the top.
 set ::no_driving_cell 1
+set ::clock_tree_built 1
 read_constraints $sdc f200
 unset_case_analysis [get_pins {u_clk_mux.u_merge.u_cell/B}]
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
-set_parasitics_model
-estimate_parasitics -placement
+# SCLK reaches the lane clock tree through the test mux, so the top's shift mode gets arcs from sclk
+create_clock -name SCLK -period 10000.0 [get_ports sclk]
+read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${level}_$role $build_dir/${level}_$role.lib
 
 if {$corner eq "ss"} {

@@ -12,3 +12,11 @@ set scan_chains 8
 # chains in the order of the scan ports: core clock first, then the lane clock behind the clock mux
 set scan_split [list cclk 3 u_clk_mux.u_test.u_cell 5]
 set scan_exclude {u_clk_mux.* u_*_rst*_sync.*}
+
+# clock tree and routing
+set all_modes {f200 f100 shift}
+set repair_corners {ss ff}
+set corner_extra_libs {}
+set setup_margin 10
+set hold_margin 10
+set route_adjustment 0.25

@@ -28,3 +28,11 @@ proc lane_lib {corner} {
   global lane_dir lane_libs
   return $lane_dir/rtm_lane_[dict get $lane_libs $corner].lib
 }
+
+# clock tree and routing
+set all_modes {f200 f100 shift}
+set repair_corners {ss ff}
+set corner_extra_libs [dict create ss [list [lane_lib ss]] ff [list [lane_lib ff]]]
+set setup_margin 10
+set hold_margin 10
+set route_adjustment 0.25

@@ -1,0 +1,43 @@
+source [file dirname [file dirname [file normalize [info script]]]]/$::env(FLOW_LEVEL)/setup.tcl
+source $flow_dir/lib/report.tcl
+stage_start $level global_route
+
+# f200 is the main mode, and shift and f100 were repaired after the tree
+set ::clock_tree_built 1
+read_corners $repair_corners $corner_extra_libs
+load_stage 4_cts
+set scenes [define_mode_corners $sdc f200 $repair_corners]
+set_parasitics_model
+set_layers $min_layer $max_layer
+apply_dont_use
+
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $build_dir/congestion.rpt
+stage_mark route
+
+# repair against the routed estimate, then route what moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
+check_placement -verbose
+stage_mark repair
+
+estimate_parasitics -global_routing
+report_clock_slack $build_dir/global_route_timing.txt $scenes 2
+foreach scene [lsearch -all -inline $scenes *_ff] {
+  report_checks -path_delay min -scenes $scene -format full_clock_expanded -digits 1 \
+    >> $build_dir/global_route_timing.txt
+}
+global_connect
+save_stage 5_1_global_route
+stage_done
