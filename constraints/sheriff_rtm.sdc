@@ -90,10 +90,27 @@ set_load 4.3 [all_outputs]
 set lane_clock [by_mode LCLK_F LCLK_S SCLK]
 
 # descriptors, on the lane clock that the lanes' muxes pass
+# The descriptor registers are inside the lanes, whose views fold the lanes' own clock insertion into their
+# arcs, so each lane's clock pin stands for the mean arrival at its registers. Counted from the clock source
+# instead, the 40 ps minimum would miss hold by the top's trunk latency on every one of the 4,128 inputs.
 set desc_ports [get_ports {desc_valid* desc_first* desc_data*}]
-set outside [at_mean_arrival $lane_clock]
-set_input_delay {*}$outside -max [by_mode 400.0 620.0 4000.0] $desc_ports
-set_input_delay {*}$outside -min [by_mode 40.0 40.0 0.0] $desc_ports
+if {$mode eq "shift"} {
+  set outside [at_mean_arrival $lane_clock]
+  set_input_delay {*}$outside -max 4000.0 $desc_ports
+  set_input_delay {*}$outside -min 0.0 $desc_ports
+} else {
+  set lane_clock_pin [by_mode lclk_f lclk_s none]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set ports [get_ports [list "desc_valid\[[expr {2 * $lane}]\]" "desc_valid\[[expr {2 * $lane + 1}]\]" \
+                 "desc_first\[[expr {2 * $lane}]\]" "desc_first\[[expr {2 * $lane + 1}]\]"]]
+    for {set bit [expr {512 * $lane}]} {$bit < 512 * ($lane + 1)} {incr bit} {
+      lappend ports [get_ports "desc_data\[$bit\]"]
+    }
+    set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
+    set_input_delay {*}$outside -max [by_mode 400.0 620.0 4000.0] $ports
+    set_input_delay {*}$outside -min 40.0 $ports
+  }
+}
 
 # export stream
 set outside [at_mean_arrival [by_mode CCLK CCLK SCLK]]

@@ -14,8 +14,6 @@ set ::clock_tree_built 1
 read_constraints $sdc f200
 unset_case_analysis [get_pins {u_clk_mux.u_merge.u_cell/B}]
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
-# SCLK reaches the lane clock tree through the test mux, so the top's shift mode gets arcs from sclk
-create_clock -name SCLK -period 10000.0 [get_ports sclk]
 read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${level}_$role $build_dir/${level}_$role.lib
 

@@ -10,7 +10,9 @@ apply_dont_use
 set block [ord::get_db_block]
 
 # The tree builder would give the macros a tree of their own and clock them well ahead of the registers,
-# so their clock pins leave the net while the tree is built and join the nearest leaf of it afterwards.
+# so their clock pins leave the net while the tree is built and are joined to it afterwards. A table macro
+# joins the net at its lane's clock pin, ahead of the lane's own insertion, so that the lane's table outputs
+# keep the macros' 50 ps of hold without delay cells. The histogram macro joins the nearest leaf.
 set macro_clocks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $kit_macros} {
@@ -79,10 +81,16 @@ proc nearest_leaf {net x y} {
 set joined [open $build_dir/macro_clocks.txt w]
 dict for {name net} $macro_clocks {
   set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set leaf [nearest_leaf $net $x $y]
-  $pin connect [[$leaf findITerm Y] getNet]
-  puts $joined "$name [$leaf getName] [format %.1f [ord::dbu_to_microns [leaf_distance $leaf $x $y]]]"
+  if {[regexp {^(g_lane\\?\[[0-9]+\\?\])\.u_table} $name -> lane]} {
+    set lane_net [[[$block findInst $lane.u_lane] findITerm cclk] getNet]
+    $pin connect $lane_net
+    puts $joined "$name [$lane_net getName]"
+  } else {
+    lassign [$pin getAvgXY] found x y
+    set leaf [nearest_leaf $net $x $y]
+    $pin connect [[$leaf findITerm Y] getNet]
+    puts $joined "$name [$leaf getName] [format %.1f [ord::dbu_to_microns [leaf_distance $leaf $x $y]]]"
+  }
 }
 close $joined
 repair_clock_nets

@@ -15,7 +15,18 @@ set scan_inputs [bits_between scan_in $scan_ports_from [expr {$scan_ports_from +
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in every mode, so its slew is never computed and repair would leave
+# every scan flop on one buffer. The case is lifted while repair builds its tree.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design
+foreach mode $modes {
+  set_mode $mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
