@@ -55,7 +55,7 @@ gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)
 
 .PHONY: all ci ci-flow lane top lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route \
 	lane-final lane-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final \
-	handoff check-floorplan floorplan-cases clean-lane clean-top
+	handoff scan-shift four-state clock-switch netlist-cases check-floorplan floorplan-cases clean-lane clean-top
 
 all: lane top
 
@@ -223,6 +223,41 @@ handoff: $(HANDOFF)/sheriff_rtm.gds $(HANDOFF)/sheriff_rtm.lef \
 	$(foreach role,slow typical fast,$(HANDOFF)/sheriff_rtm_$(role).lib) \
 	$(foreach mode,f200 f100 shift,$(HANDOFF)/sheriff_rtm_$(mode).sdc) \
 	$(foreach level,sheriff_rtm rtm_lane,$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef)
+
+# the project's own checks on the final netlists, and their bad cases, each of which must fail
+NETSIM := build/netsim
+LANE_NETLIST := $(LANE)/6_final.v
+TOP_NETLIST := $(TOP)/6_final.v
+EXPECT_FAILURE := bash ci/expect_failure.sh
+
+scan-shift: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --level rtm_lane --netlist $(LANE_NETLIST) --chains $(LANE)/scan_chains.txt \
+	  --work $(NETSIM)/rtm_lane_scan
+	$(PYTHON) scripts/scan_shift.py --level sheriff_rtm --netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) \
+	  --chains $(TOP)/scan_chains.txt --lane-chains $(LANE)/scan_chains.txt --work $(NETSIM)/sheriff_rtm_scan
+
+four-state: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/four_state.py --level rtm_lane --netlist $(LANE_NETLIST) --work $(NETSIM)/rtm_lane_four_state
+	$(PYTHON) scripts/four_state.py --level sheriff_rtm --netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) \
+	  --work $(NETSIM)/sheriff_rtm_four_state
+
+clock-switch: $(LANE_NETLIST)
+	$(PYTHON) scripts/clock_switch.py --lane $(LANE_NETLIST) --out $(NETSIM)/clock_switch
+
+netlist-cases: $(LANE_NETLIST)
+	@for case in tests/cases/scan_shift/*.json; do \
+	  $(EXPECT_FAILURE) $${case%.json}.expect $(PYTHON) scripts/scan_shift.py --level rtm_lane \
+	    --netlist $(LANE_NETLIST) --chains $(LANE)/scan_chains.txt --case $$case \
+	    --work $(NETSIM)/case_$$(basename $$case .json) || exit 1; \
+	done
+	@for case in tests/cases/four_state/*.json; do \
+	  $(EXPECT_FAILURE) $${case%.json}.expect $(PYTHON) scripts/four_state.py --level rtm_lane \
+	    --netlist $(LANE_NETLIST) --case $$case --work $(NETSIM)/case_$$(basename $$case .json) || exit 1; \
+	done
+	@for case in tests/cases/clock_switch/*.edit; do \
+	  $(EXPECT_FAILURE) $${case%.edit}.expect $(PYTHON) scripts/clock_switch.py --lane $(LANE_NETLIST) \
+	    --edit $$case --lanes 0 --switches 50 --out $(NETSIM)/case_$$(basename $$case .edit) || exit 1; \
+	done
 
 # CI: the lane through placement with its checks, and the top's netlist for the early sign-off run
 ci-flow:

@@ -88,6 +88,7 @@ set_load 4.3 [all_outputs]
 
 
 set lane_clock [by_mode LCLK_F LCLK_S SCLK]
+set lane_clock_pin [by_mode lclk_f lclk_s sclk]
 
 # descriptors, on the lane clock that the lanes' muxes pass
 # The descriptor registers are inside the lanes, whose views fold the lanes' own clock insertion into their
@@ -99,7 +100,6 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 4000.0 $desc_ports
   set_input_delay {*}$outside -min 0.0 $desc_ports
 } else {
-  set lane_clock_pin [by_mode lclk_f lclk_s none]
   for {set lane 0} {$lane < 8} {incr lane} {
     set ports [get_ports [list "desc_valid\[[expr {2 * $lane}]\]" "desc_valid\[[expr {2 * $lane + 1}]\]" \
                  "desc_first\[[expr {2 * $lane}]\]" "desc_first\[[expr {2 * $lane + 1}]\]"]]
@@ -139,10 +139,11 @@ if {$mode eq "shift"} {
 } else {
   # Outside shift the scan outputs follow the chains' last flops, though nothing samples them, so each gets a
   # nominal 100 ps against the clock of its chain. In lane k, chains 8k to 8k+2 run on the core clock and 8k+3 to
-  # 8k+7 on the lane clock. The top's chains 64 to 66 run on the core clock and 67 on RCLK.
+  # 8k+7 on the lane clock, whose registers the top sees only at the lane's clock pin, as for the descriptors.
+  # The top's chains 64 to 66 run on the core clock and 67 on RCLK.
   set core_chains {scan_out[64] scan_out[65] scan_out[66]}
-  set lane_chains {}
   for {set lane 0} {$lane < 8} {incr lane} {
+    set lane_chains {}
     for {set chain 0} {$chain < 8} {incr chain} {
       set port "scan_out\[[expr {8 * $lane + $chain}]\]"
       if {$chain < 3} {
@@ -151,8 +152,11 @@ if {$mode eq "shift"} {
         lappend lane_chains $port
       }
     }
+    set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
+    set_output_delay {*}$outside -max 100.0 [get_ports $lane_chains]
+    set_output_delay {*}$outside -min 0.0 [get_ports $lane_chains]
   }
-  foreach {clock ports} [list CCLK $core_chains $lane_clock $lane_chains RCLK {scan_out[67]}] {
+  foreach {clock ports} [list CCLK $core_chains RCLK {scan_out[67]}] {
     set outside [at_mean_arrival $clock]
     set_output_delay {*}$outside -max 100.0 [get_ports $ports]
     set_output_delay {*}$outside -min 0.0 [get_ports $ports]
@@ -177,8 +181,9 @@ set_max_delay -ignore_clock_latency $lane_reset_bound -to $lane_resets
 set_false_path -hold -to $lane_resets
 # The lanes' views carry setup checks on their reset pins, and a check is timed only from a clocked start, so
 # the reset ports get a delay against the core clock (SCLK in shift). The bounds above replace the ordinary check.
-set outside [at_mean_arrival [by_mode CCLK CCLK SCLK]]
-set_input_delay {*}$outside [by_mode 0.0 0.0 4000.0] [get_ports {cclk_rst_n lclk_rst_n}]
+# The delay counts from the clock's edge at the source, because a reference register's latency would count
+# against the bound.
+set_input_delay -clock [by_mode CCLK CCLK SCLK] [by_mode 0.0 0.0 4000.0] [get_ports {cclk_rst_n lclk_rst_n}]
 
 # crossings
 # In shift every register runs on SCLK and these paths are timed as ordinary paths. In functional modes each

@@ -19,7 +19,7 @@ if {$mode eq "f200"} {
 report_clock_slack $build_dir/clock_tree_$mode.txt $scenes 1
 
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

@@ -27,7 +27,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 
 set held {}
 foreach inst [$block getInsts] {

@@ -25,7 +25,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt

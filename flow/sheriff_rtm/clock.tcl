@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/lib/clock.tcl
 stage_start $level clock
 
 read_timing $corner [list [lane_lib $corner]]
@@ -94,6 +95,7 @@ dict for {name net} $macro_clocks {
 }
 close $joined
 repair_clock_nets
+balance_gates CCLK "" [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced.txt
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,106 @@
+# register clock pins below a gate's output, through the tree's buffers
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } elseif {[$master isSequential]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "flow: no clock arrival on [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# a buffer between a gate's clock pin and its net
+proc delay_gate {gate master} {
+  global clock_delays
+  set block [ord::get_db_block]
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  incr clock_delays
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$clock_delays]
+  set out [odb::dbNet_create $block clock_delay_net_$clock_delays]
+  $out setSigType CLOCK
+  $pin disconnect
+  $pin connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# The tree builder takes a clock gate for a sink with the insertion of its own subtree and balances it only
+# coarsely, so gated registers can arrive hundreds of picoseconds ahead of the rest. Buffers go in front of
+# each such gate until its registers' mean arrival is within a step of the ungated registers' mean.
+proc balance_gates {clock exempt master step report} {
+  global clock_delays
+  set clock_delays 0
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set gates {}
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $exempt [$inst getName]]} {
+      lappend gates $inst
+      foreach pin [gated_clock_pins $inst] {
+        dict set gated $pin 1
+      }
+    }
+  }
+  set free {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    if {![dict exists $gated $name]} {
+      lappend free $name
+    }
+  }
+  set out [open $report w]
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $free]
+    puts $out [format "round %d: %d ungated registers at %.1f ps" $round [llength $free] $target]
+    set added 0
+    foreach gate $gates {
+      set pins [gated_clock_pins $gate]
+      set deficit [expr {$target - [mean_arrival $pins]}]
+      set count [expr {$deficit > $step ? int(0.7 * $deficit / $step) + 1 : 0}]
+      puts $out [format "  %-50s %5d registers %7.1f ps early, %d buffers" [$gate getName] [llength $pins] $deficit $count]
+      for {set i 0} {$i < $count} {incr i} {
+        delay_gate $gate $master
+      }
+      incr added $count
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  close $out
+}
