@@ -10,7 +10,8 @@ export FLOW_THREADS
 export TMPDIR := /tmp
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# the clock library serves only the clock stages
+FLOW_LIB := $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl))
 
 LANE := build/rtm_lane
 TOP := build/sheriff_rtm
@@ -97,7 +98,7 @@ $(LANE)/3_place.odb: $(LANE)/3_1_global_place.odb $(call src,flow/rtm_lane/place
 
 # clock tree, routing and the final database
 COMMON_FLOW := flow/common/clock_repair.tcl
-$(LANE)/4_1_cts.odb: $(LANE)/3_place.odb $(call src,flow/rtm_lane/clock.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
+$(LANE)/4_1_cts.odb: $(LANE)/3_place.odb $(call src,flow/rtm_lane/clock.tcl flow/lib/clock.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/clock.tcl,$(LANE)/4_1_cts.log)
 
 $(LANE)/4_cts.odb: $(LANE)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
@@ -117,19 +118,20 @@ $(LANE)/6_final.gds: $(LANE)/6_final.def
 	@$(call gds,rtm_lane,$(LANE),$(KIT_LEFS),$(KIT_GDS))
 
 # timing views from the routed lane, in a session a corner
-$(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib &: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) \
+$(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib $(LANE)/rtm_lane_slow_arrival.txt &: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) \
     $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
 	@FLOW_CORNER=ss $(call stage,flow/rtm_lane/abstract.tcl,$(LANE)/abstract_slow.log)
 
-$(LANE)/rtm_lane_typical.lib: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) $(call src,$(LANE_SDC)) \
+$(LANE)/rtm_lane_typical.lib $(LANE)/rtm_lane_typical_arrival.txt &: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) $(call src,$(LANE_SDC)) \
     $(call src,$(LANE_FLOW))
 	@FLOW_CORNER=tt $(call stage,flow/rtm_lane/abstract.tcl,$(LANE)/abstract_typical.log)
 
-$(LANE)/rtm_lane_fast.lib: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) $(call src,$(LANE_SDC)) \
+$(LANE)/rtm_lane_fast.lib $(LANE)/rtm_lane_fast_arrival.txt &: $(LANE)/6_final.odb $(LANE)/6_final.spef $(call src,flow/rtm_lane/abstract.tcl) $(call src,$(LANE_SDC)) \
     $(call src,$(LANE_FLOW))
 	@FLOW_CORNER=ff $(call stage,flow/rtm_lane/abstract.tcl,$(LANE)/abstract_fast.log)
 
-LANE_VIEWS := $(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib $(LANE)/rtm_lane_typical.lib $(LANE)/rtm_lane_fast.lib
+LANE_VIEWS := $(LANE)/rtm_lane.lef $(LANE)/rtm_lane_slow.lib $(LANE)/rtm_lane_typical.lib $(LANE)/rtm_lane_fast.lib \
+	$(foreach role,slow typical fast,$(LANE)/rtm_lane_$(role)_arrival.txt)
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_1_floorplan.odb
@@ -158,7 +160,7 @@ $(TOP)/3_1_global_place.odb: $(TOP)/2_3_scan.odb $(call src,flow/sheriff_rtm/glo
 $(TOP)/3_place.odb: $(TOP)/3_1_global_place.odb $(call src,flow/sheriff_rtm/place.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/place.tcl,$(TOP)/3_place.log)
 
-$(TOP)/4_1_cts.odb: $(TOP)/3_place.odb $(call src,flow/sheriff_rtm/clock.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+$(TOP)/4_1_cts.odb: $(TOP)/3_place.odb $(call src,flow/sheriff_rtm/clock.tcl flow/lib/clock.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/clock.tcl,$(TOP)/4_1_cts.log)
 
 $(TOP)/4_cts.odb: $(TOP)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))

@@ -91,10 +91,20 @@ set lane_clock [by_mode LCLK_F LCLK_S SCLK]
 set lane_clock_pin [by_mode lclk_f lclk_s sclk]
 
 # descriptors, on the lane clock that the lanes' muxes pass
-# The descriptor registers are inside the lanes, whose views fold the lanes' own clock insertion into their
-# arcs, so each lane's clock pin stands for the mean arrival at its registers. Counted from the clock source
-# instead, the 40 ps minimum would miss hold by the top's trunk latency on every one of the 4,128 inputs.
+# The descriptor registers are inside the lanes, which the top sees only through their views, so the budgets
+# count from each lane's clock pin. The maximum also adds the mean arrival at the lane's registers behind the pin,
+# which the lane's view stage measures at each corner, and the minimum leaves it out, which can only make hold
+# harder. Counted from the clock source instead, the 40 ps minimum would miss hold by the trunk latency on every
+# one of the 4,128 inputs. Sessions that hold both corners take the slow arrival, the larger one.
 set desc_ports [get_ports {desc_valid* desc_first* desc_data*}]
+set lane_arrival 0.0
+if {[llength $lane_view] && $mode ne "shift"} {
+  set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+  set lane_dir [expr {[info exists ::env(FLOW_LANE)] ? $::env(FLOW_LANE) : "build/rtm_lane"}]
+  set arrival_file [open $lane_dir/rtm_lane_${role}_arrival.txt]
+  set lane_arrival [dict get [read $arrival_file] $lane_clock]
+  close $arrival_file
+}
 if {$mode eq "shift"} {
   set outside [at_mean_arrival $lane_clock]
   set_input_delay {*}$outside -max 4000.0 $desc_ports
@@ -107,7 +117,7 @@ if {$mode eq "shift"} {
       lappend ports [get_ports "desc_data\[$bit\]"]
     }
     set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
-    set_input_delay {*}$outside -max [by_mode 400.0 620.0 4000.0] $ports
+    set_input_delay {*}$outside -max [expr {[by_mode 400.0 620.0 4000.0] + $lane_arrival}] $ports
     set_input_delay {*}$outside -min 40.0 $ports
   }
 }

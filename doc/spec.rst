@@ -628,26 +628,28 @@ Scan
 Every register is a scan flop except these, which are left out of the chains:
 
 - The reset synchronizers, whose flops have an asynchronous reset that ASAP7's scan flops lack.
-- The data synchronizers (``rtm_cell_sync``), so that no chain ends on a synchronizer's first stage.
 - The whole glitch-free clock mux, whose registers run on ``lclk_f`` and ``lclk_s`` ahead of the test mux and
   cannot shift on SCLK.
 
 Each lane has eight chains of at most 2,000 flops, about five on the lane clock and three on CCLK, with the split
 fixed at synthesis. The top has four chains, and its RCLK registers have a chain of their own. Chains never
 change clock tree, so they need no lockup latch. Chains are stitched by the flow's own scripts by location. The
+data synchronizers (``rtm_cell_sync``) are scanned like other registers, and the stitching never ends a chain on
+a synchronizer's first stage, so that the first stage drives only the second stage and the next scan input. The
 chain of lane ``k`` uses ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``, and the top uses ``scan_in[67:64]``
 and ``scan_out[67:64]``. Clock gates have their test enable tied to ``scan_en``. The top has 10 of them, on the
 histogram read data and on the output register of each record merge stage. ASAP7's scan flop has only a
 QN output, so chains invert between flops.
 
-A lane of about 15,000 flops, over 9,300 of them on the lane clock, fills its chains to 94%:
+The planned lane of about 15,000 flops, over 9,300 of them on the lane clock, fills its chains to 94%. The
+synthesized lane (place-3) has 14,958 scan flops and 18 registers left out:
 
 ::
 
-   lane clock:  9,300 in 5 x 2,000 = 10,000   (93%)
-   CCLK:        5,700 in 3 x 2,000 =  6,000   (95%)
-
-The measured counts are to be filled from the first synthesis run in the runs record.
+   lane clock:  9,949 in 5 chains, longest 1,990 of 2,000
+   CCLK:        5,009 in 3 chains, longest 1,670 of 2,000
+   top CCLK:    5,422 in 3 chains, longest 1,808 of 2,000
+   top RCLK:       90 in 1 chain
 
 Floorplan
 ---------
@@ -748,8 +750,17 @@ from ``u_rclk_root`` along the row channel to the register port at the west end.
 period and hold uncertainty 8 ps.
 
 The tree builder would put the macros on a tree of their own and clock them early. Their clock pins are
-therefore disconnected before the tree is built and joined to the register tree afterwards, at a branch that
-clocks them up to 50 ps ahead of the mean register arrival, within the skew target.
+therefore disconnected before the tree is built and joined to it afterwards. A table macro joins the net at its
+lane's ``cclk`` pin, so that it is clocked ahead of the lane's registers by the lane's own CCLK insertion (about
+140 ps at FF), which covers the hold of the table inputs, whose launching registers are all inside the lane. The
+histogram macro joins the nearest leaf of the register tree, beside the ``u_hist`` registers that drive it.
+
+The tree builder also takes each clock gate for a sink with the insertion of its own subtree and balances it only
+coarsely. After each tree is built the flow measures the mean arrival of each gate's registers against the
+ungated registers of the same clock and puts buffers in front of every gate whose registers are early. Inside a
+lane, the glitch-free mux's own registers stay on the net of their gate's clock pin, because the tree builder
+would otherwise delay them by the lane tree's insertion and leave the enables no time between their falling edge
+and the gate.
 
 Hold on the macro inputs is the reason. The macros need 50 ps of hold on every input (55 ps with the 10% derate
 of their typical-only view), more than a flip-flop's clock-to-output at the fast corner. There are 2,472 such

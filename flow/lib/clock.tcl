@@ -65,20 +65,27 @@ proc balance_gates {clock exempt master step report} {
   set clock_delays 0
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
+  set clocked [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == 1"] {
+    dict set clocked [string map {\\ {}} [get_full_name $pin]] 1
+  }
   set gates {}
   set gated [dict create]
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $exempt [$inst getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $exempt [$inst getName]]} {
+      continue
+    }
+    set pins [gated_clock_pins $inst]
+    if {[llength $pins] && [dict exists $clocked [string map {\\ {}} [lindex $pins 0]]]} {
       lappend gates $inst
-      foreach pin [gated_clock_pins $inst] {
-        dict set gated $pin 1
+      foreach pin $pins {
+        dict set gated [string map {\\ {}} $pin] 1
       }
     }
   }
   set free {}
-  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == 1"] {
-    set name [get_full_name $pin]
-    if {![dict exists $gated $name]} {
+  dict for {name flag} $clocked {
+    if {![dict exists $gated $name] && ![string match $exempt $name]} {
       lappend free $name
     }
   }

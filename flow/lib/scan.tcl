@@ -198,7 +198,7 @@ proc serpentine {insts band} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 proc output_net {iterm} {

@@ -17,6 +17,14 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${level}_$role $build_dir/${level}_$role.lib
 
+# The view folds the lane's clock insertion into its arcs, so the top learns the mean arrival at the lane's
+# registers from this file to count the descriptor budgets from it.
+set out [open $build_dir/${level}_${role}_arrival.txt w]
+foreach clock {CCLK LCLK_F LCLK_S} {
+  puts $out [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $out
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }

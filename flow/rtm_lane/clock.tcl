@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/lib/clock.tcl
 stage_start $level clock
 
 read_timing $corner
@@ -45,6 +46,8 @@ while {$removed} {
   }
 }
 
+balance_gates CCLK u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced.txt
+balance_gates LCLK_F u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced_lane.txt
 detailed_placement
 check_placement -verbose
 
