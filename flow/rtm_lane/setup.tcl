@@ -18,5 +18,5 @@ set all_modes {f200 f100 shift}
 set repair_corners {ss ff}
 set corner_extra_libs {}
 set setup_margin 10
-set hold_margin 10
+set hold_margin 2
 set route_adjustment 0.25
