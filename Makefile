@@ -56,7 +56,8 @@ gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)
 
 .PHONY: all ci ci-flow lane top lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route \
 	lane-final lane-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final \
-	handoff scan-shift four-state clock-switch netlist-cases check-floorplan floorplan-cases clean-lane clean-top
+	handoff scan-shift four-state clock-switch netlist-cases flat-timing clock-tree utilization slvt-share \
+	ir-split analysis-cases signoff check-floorplan floorplan-cases clean-lane clean-top
 
 all: lane top
 
@@ -260,6 +261,48 @@ netlist-cases: $(LANE_NETLIST)
 	  $(EXPECT_FAILURE) $${case%.edit}.expect $(PYTHON) scripts/clock_switch.py --lane $(LANE_NETLIST) \
 	    --edit $$case --lanes 0 --switches 50 --out $(NETSIM)/case_$$(basename $$case .edit) || exit 1; \
 	done
+
+# the project's own checks across the levels, on the final databases and the sign-off runs
+ANALYSIS := build/analysis
+SIGNOFF_OUT := build/signoff
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --lane-run $(SIGNOFF_OUT)/rtm_lane --top-run $(SIGNOFF_OUT)/sheriff_rtm \
+	  --out $(ANALYSIS)/flat
+
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py --lane-run $(SIGNOFF_OUT)/rtm_lane --top-run $(SIGNOFF_OUT)/sheriff_rtm \
+	  --out $(ANALYSIS)/clock_tree
+
+utilization: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON) scripts/utilization.py --lane $(LANE)/6_final.odb --top $(TOP)/6_final.odb
+
+slvt-share: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON) scripts/slvt_share.py --lane $(LANE)/6_final.odb --top $(TOP)/6_final.odb
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --lane $(SIGNOFF_OUT)/rtm_lane/report.json --top $(SIGNOFF_OUT)/sheriff_rtm/report.json
+
+analysis-cases:
+	@$(EXPECT_FAILURE) tests/cases/ir_split/lane_over.expect $(PYTHON) scripts/ir_split.py \
+	  --lane tests/cases/ir_split/lane_over_rtm_lane.json --top tests/cases/ir_split/lane_over_sheriff_rtm.json
+	@$(EXPECT_FAILURE) tests/cases/slvt_share/slvt_heavy.expect $(PYTHON) scripts/slvt_share.py \
+	  --lane tests/cases/slvt_share/slvt_heavy_rtm_lane.json --top tests/cases/slvt_share/slvt_heavy_sheriff_rtm.json
+	@$(EXPECT_FAILURE) tests/cases/utilization/lane_sparse.expect $(PYTHON) scripts/utilization.py rtm_lane \
+	  --lane tests/cases/utilization/lane_sparse.json
+	@$(EXPECT_FAILURE) tests/cases/clock_tree/lane_skew.expect $(PYTHON) scripts/clock_tree.py \
+	  --arrivals tests/cases/clock_tree/lane_skew.tsv --modes f200 --corners SS
+	@rm -rf $(ANALYSIS)/case_missing_copy
+	@$(PYTHON) tests/cases/flat_timing/missing_copy.py $(ANALYSIS)/case_missing_copy
+	@$(EXPECT_FAILURE) tests/cases/flat_timing/missing_copy.expect $(PYTHON) scripts/flat_timing.py \
+	  --lane-run $(ANALYSIS)/case_missing_copy/rtm_lane --top-run $(ANALYSIS)/case_missing_copy/sheriff_rtm \
+	  --sdc tests/cases/flat_timing/missing_copy.sdc --lane-sdc tests/cases/flat_timing/missing_copy_lane.sdc \
+	  --modes f200 --corners SS --out $(ANALYSIS)/case_missing_copy/out
+
+# Every level from its sources to GDS, the sign-off command on each level and the checks above. It takes
+# hours, so it runs outside CI.
+signoff:
+	bash ci/signoff.sh
 
 # CI: the lane through placement with its checks, and the top's netlist for the early sign-off run
 ci-flow:

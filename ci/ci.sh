@@ -12,6 +12,7 @@ start function_top signoff run signoff/sheriff_rtm.toml --only lock,design,bench
 start function_lane signoff run signoff/rtm_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function_lane"
 start flow make ci-flow
 start floorplan_cases make floorplan-cases
+start analysis_cases make analysis-cases
 finish
 
 # constraints of both levels

@@ -148,9 +148,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 } else {
   # Outside shift the scan outputs follow the chains' last flops, though nothing samples them, so each gets a
-  # nominal 100 ps against the clock of its chain. In lane k, chains 8k to 8k+2 run on the core clock and 8k+3 to
-  # 8k+7 on the lane clock, whose registers the top sees only at the lane's clock pin, as for the descriptors.
-  # The top's chains 64 to 66 run on the core clock and 67 on RCLK.
+  # nominal budget against the clock of its chain: 400 ps after the next edge, because a lane at the end of the
+  # strip is 450 um from the scan pins in the clock channel. In lane k, chains 8k to 8k+2 run on the core clock
+  # and 8k+3 to 8k+7 on the lane clock, whose registers the top sees only at the lane's clock pin, as for the
+  # descriptors. The top's chains 64 to 66 run on the core clock and 67 on RCLK.
   set core_chains {scan_out[64] scan_out[65] scan_out[66]}
   for {set lane 0} {$lane < 8} {incr lane} {
     set lane_chains {}
@@ -163,12 +164,12 @@ if {$mode eq "shift"} {
       }
     }
     set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
-    set_output_delay {*}$outside -max 100.0 [get_ports $lane_chains]
+    set_output_delay {*}$outside -max -400.0 [get_ports $lane_chains]
     set_output_delay {*}$outside -min 0.0 [get_ports $lane_chains]
   }
   foreach {clock ports} [list CCLK $core_chains RCLK {scan_out[67]}] {
     set outside [at_mean_arrival $clock]
-    set_output_delay {*}$outside -max 100.0 [get_ports $ports]
+    set_output_delay {*}$outside -max -400.0 [get_ports $ports]
     set_output_delay {*}$outside -min 0.0 [get_ports $ports]
   }
 }

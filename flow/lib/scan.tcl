@@ -223,7 +223,41 @@ proc connect_port {iterm port} {
 
 # Chains are stitched by location within each clock domain and never cross domains. A chain must not
 # end on the first stage of a synchronizer, whose output can be metastable.
-proc stitch_chains {plan inputs outputs file {band 10.0}} {
+# Flops grouped by the cell that drives their clock (a clock gate or the root), the groups in a serpentine of
+# their centres and the flops of a group in a serpentine, so that a chain leaves a gated branch only once.
+proc serpentine_by_gate {insts band} {
+  set groups [dict create]
+  foreach inst $insts {
+    set driver root
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    dict lappend groups $driver $inst
+  }
+  set keyed {}
+  dict for {driver members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set count [llength $members]
+    set row [expr {int([ord::dbu_to_microns [expr {int($y / $count)}]] / $band)}]
+    set along [expr {$row % 2 ? -$x / $count : $x / $count}]
+    lappend keyed [list $row $along $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[serpentine [lindex $item 2] $band]
+  }
+  return $order
+}
+
+proc stitch_chains {plan inputs outputs file {band 10.0} {by_gate 0}} {
   set block [ord::get_db_block]
   set domains [scan_domains]
   set out [open $file w]
@@ -233,7 +267,11 @@ proc stitch_chains {plan inputs outputs file {band 10.0}} {
     if {![dict exists $domains $root]} {
       error "flow: no scan flops on $root"
     }
-    set order [serpentine [dict get $domains $root] $band]
+    if {$by_gate} {
+      set order [serpentine_by_gate [dict get $domains $root] $band]
+    } else {
+      set order [serpentine [dict get $domains $root] $band]
+    }
     set total [llength $order]
     for {set part 0} {$part < $count} {incr part} {
       set first [expr {$part * $total / $count}]

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # The lanes' clock pins are sinks whose insertion delay comes from their timing views, so the top's
 # registers are balanced with the lanes' own trees.
 clock_tree_synthesis -root_buf [kit_cell BUFx12] -buf_list [lmap size {4 8 12} {kit_cell BUFx$size}] \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets \
   -obstruction_aware
 stage_mark tree
 

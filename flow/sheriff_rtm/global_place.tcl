@@ -14,7 +14,10 @@ global_placement -timing_driven -density [placement_density $place_density]
 
 set scan_inputs [bits_between scan_in $scan_ports_from [expr {$scan_ports_from + $scan_chains - 1}]]
 set scan_outputs [bits_between scan_out $scan_ports_from [expr {$scan_ports_from + $scan_chains - 1}]]
-stitch_chains [read_chain_plan $build_dir/scan_plan.txt] $scan_inputs $scan_outputs $build_dir/scan_chains.txt
+# A chain that wanders between the record merge's gated and free registers misses hold by the skew of the two
+# branches at each step, so the top's chains keep each gate's registers together.
+stitch_chains [read_chain_plan $build_dir/scan_plan.txt] $scan_inputs $scan_outputs $build_dir/scan_chains.txt \
+  10.0 1
 save_stage 3_1_global_place
 check_constrained $build_dir/check_setup.txt
 stage_done
