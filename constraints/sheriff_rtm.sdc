@@ -62,6 +62,9 @@ proc by_mode {f200 f100 shift} {
 # The lanes' timing view has its checks and outputs against both lane clock pins, because one view serves both
 # modes. Early runs before the view exists see a black box without arcs.
 set lane_view [get_lib_cells -quiet */rtm_lane]
+# Read flat, with the lanes' netlists linked under the top, the lanes' registers are the top's own, and their
+# pins are no endpoints or reference pins.
+set lanes_flat [get_property [lindex [get_cells {g_lane*.u_lane}] 0] is_hierarchical]
 if {[llength $lane_view] && $mode ne "shift"} {
   set other_clock [by_mode lclk_s lclk_f none]
   set lane_pins {desc_valid[0] desc_valid[1] desc_first[0] desc_first[1]}
@@ -105,10 +108,10 @@ if {[llength $lane_view] && $mode ne "shift"} {
   set lane_arrival [dict get [read $arrival_file] $lane_clock]
   close $arrival_file
 }
-if {$mode eq "shift"} {
+if {$mode eq "shift" || $lanes_flat} {
   set outside [at_mean_arrival $lane_clock]
-  set_input_delay {*}$outside -max 4000.0 $desc_ports
-  set_input_delay {*}$outside -min 0.0 $desc_ports
+  set_input_delay {*}$outside -max [by_mode 400.0 620.0 4000.0] $desc_ports
+  set_input_delay {*}$outside -min [by_mode 40.0 40.0 0.0] $desc_ports
 } else {
   for {set lane 0} {$lane < 8} {incr lane} {
     set ports [get_ports [list "desc_valid\[[expr {2 * $lane}]\]" "desc_valid\[[expr {2 * $lane + 1}]\]" \
@@ -163,7 +166,11 @@ if {$mode eq "shift"} {
         lappend lane_chains $port
       }
     }
-    set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
+    if {$lanes_flat} {
+      set outside [at_mean_arrival $lane_clock]
+    } else {
+      set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
+    }
     set_output_delay {*}$outside -max -400.0 [get_ports $lane_chains]
     set_output_delay {*}$outside -min 0.0 [get_ports $lane_chains]
   }
@@ -185,11 +192,13 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {cclk_rst_n lc
 set_false_path -hold -from [get_ports {cclk_rst_n lclk_rst_n rclk_rst_n}]
 # Every lane synchronizes the resets again and takes half a core period from its own pin, so the top keeps the
 # other half. The lane pins have no timing check in the lane's view, so they are named as endpoints here.
-set lane_resets [get_pins {g_lane*.u_lane/cclk_rst_n g_lane*.u_lane/lclk_rst_n}]
-set_max_delay -ignore_clock_latency $lane_reset_bound -from [get_ports {cclk_rst_n lclk_rst_n}] -to $lane_resets
-set_max_delay -ignore_clock_latency $lane_reset_bound -to $lane_resets
-# lane reset pins, released through the lanes' own synchronizers
-set_false_path -hold -to $lane_resets
+if {!$lanes_flat} {
+  set lane_resets [get_pins {g_lane*.u_lane/cclk_rst_n g_lane*.u_lane/lclk_rst_n}]
+  set_max_delay -ignore_clock_latency $lane_reset_bound -from [get_ports {cclk_rst_n lclk_rst_n}] -to $lane_resets
+  set_max_delay -ignore_clock_latency $lane_reset_bound -to $lane_resets
+  # lane reset pins, released through the lanes' own synchronizers
+  set_false_path -hold -to $lane_resets
+}
 # The lanes' views carry setup checks on their reset pins, and a check is timed only from a clocked start, so
 # the reset ports get a delay against the core clock (SCLK in shift). The bounds above replace the ordinary check.
 # The delay counts from the clock's edge at the source, because a reference register's latency would count

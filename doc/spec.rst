@@ -672,9 +672,26 @@ lanes. The estimated cell areas give:
    height:  97 (lane) + 10 (row channel) + 84 (macro row) = 191 um
    check:   lane 6,500 / 11,252 = 57.8%, top 48,644 / (184,320 - 8 x 11,252) = 51.6%
 
-The outline is sized again from the cell area of the first synthesis. That figure, and the outline it gives, are
-to be filled from the first synthesis run in the runs record. Whatever the area, the height must leave the row
-channel.
+The outline is sized again from the measured areas, by the same rule. The lane keeps its 0.54 um core margin,
+the die its 1.08 um margin, and the height must always leave the 10 um row channel above the lanes. With the
+areas measured after the clock tree, hold repair and global route of route-1 (the lane's 9,485 um2 of cells and
+taps, the top's 5,347 um2 and the macros' 46,244 um2):
+
+::
+
+   lane core:  9,485 / 0.58                                  = 16,353 um2
+   top:        (5,347 + 46,244) / 0.52                       = 99,214 um2
+   5:1 alone:  lane 137.8 x 120.7 um, die 1084.1 x 216.8 um, but the lane band
+               8 x 137.8 + 12.0 = 1,114.6 um is wider than the 1,082.0 um core
+   band-bound: the lane is made taller until the band fits the 5:1 strip
+               lane 135.2 x 123.0 um (16,353 um2 of core)
+               die 1095.8 x 219.2 um = 240,152 um2
+               top utilization (5,347 + 46,244) / (1,093.6 x 217.0 - 8 x 135.2 x 123.0) = 49.5%
+
+At 58% in the lanes the 5:1 strip therefore holds 49.5% at the top, not 52%, because the lane band sets the
+width. The outline of 1095.8 x 219.2 um is the one to join the limits at RTL freeze. The layouts of route-1 still
+use the outline of the first synthesis (lane 128.7 x 112.6 um, die 1045.0 x 209.0 um), in which the lane reaches
+66.6% after the tree and repair.
 
 Placement
 ~~~~~~~~~

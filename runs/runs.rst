@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Timing is at the SS corner with ideal clocks,
-estimated wire parasitics, scan flops, clock gates, 5% OCV and the 10% macro derate, and the uncertainty of the
-specification. Figures that rest on the macros' typical-only views are estimates. The flow had not routed either
-level yet, so overflow and DRC counts are not available (n/a).
+Every run that decided something is listed here, failed ones too. Timing is at the SS corner with 5% OCV, the
+10% macro derate and the uncertainty of the specification: with ideal clocks and placement parasitics up to
+place-3, and with the built trees and global-route or placement parasitics in route-1. Figures that rest on the
+macros' typical-only views are estimates, and so are the top's figures in route-1, which rest on lane views
+from the lane's global route. No level has been routed in full yet, so DRC counts are the router's own.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +76,30 @@ level yet, so overflow and DRC counts are not available (n/a).
      - n/a
      - 3,783
 
+   * - route-1
+     - rtm_lane
+     - global route (detailed route running)
+     - CCLK +0.3, LCLK_F +4.6, LCLK_S +559.0; FF CCLK +171.7
+     - 0
+     - repaired, FF +2.0 at the repair's end
+     - no overflow reported
+     - 3,180 after pass 3
+     - 9,485 (with taps)
+   * - route-1
+     - sheriff_rtm
+     - clock tree, repaired (lane views from its global route)
+     - CCLK -136.4, LCLK_F -262.1, LCLK_S +52.3
+     - -345,501.6 (LCLK_F)
+     - repaired at placement parasitics
+     - n/a
+     - n/a
+     - 5,347 (with taps)
+
 Records
 -------
 
 - :doc:`place-1` first synthesis and placement of the lane, and the cell count against the estimate.
 - :doc:`place-2` the lane and the top from one tree, with the constraint fixes that the top needed.
 - :doc:`place-3` both levels placed within their timing targets after the export handshake was registered.
+- :doc:`route-1` clock trees, repair in each mode and routing of both levels, first pass, and the scan
+  stitching fault that stalled global route.

@@ -1,0 +1,84 @@
+route-1: clock trees and routing of both levels, first pass
+=============================================================
+
+The flow was run with ``make lane-final`` at 8 threads on the RTL of place-3, with the clock, repair and
+routing stages added since. The lane went through clock tree, repair after the tree in each mode, global route
+and into detailed route. The top was placed, given its tree and routed globally against views of the lane
+written from the lane's global-route database with estimated parasitics (not yet the routed lane's views), so
+every top figure below is an estimate of that kind as well as resting on the macros' typical-only views.
+
+Global route that did not converge
+----------------------------------
+
+The first global route of the lane ran for 35 minutes in FastRoute's maze stage without finishing. The cause
+was in the scan stitching, not in the design: the serpentine sort put the position along a row ahead of the
+row, so consecutive flops of a chain sat in alternate bands across the whole lane, and 14,958 scan wires ran
+up to the lane's full height. With the sort mended, global route of the lane took 17 minutes, 9.5 of them in
+pin access, and the placed CCLK slack rose from +7.6 to +23.6 ps.
+
+A second fault of the same stage: ``scan_en`` is held by case analysis in every mode, so its slew was never
+computed and repair left all 14,996 scan flops on one buffer (75 ns of slew once the case was lifted). Repair
+now builds its tree with the case lifted (599 buffers in the lane).
+
+Repair after the tree
+---------------------
+
+Repair runs in one session a mode, because the sign-off helpers measure mean clock arrivals on the session's
+paths and would mix the clocks of several modes. A hold margin of 10 ps put a buffer on every scan path whose
+two flops differed by more than about 5 ps in arrival. With 2 ps:
+
+::
+
+    lane hold buffers       margin 10 ps   margin 2 ps
+    f200                        11,519         5,166
+    shift                        4,293         4,244
+    f100                            11            64
+
+The shift figure comes from crossings between the core and lane clocks, which are ordinary paths on SCLK in
+shift and whose two trees start at different pins.
+
+The glitch-free mux registers had been moved by the tree builder behind the lane tree's insertion and missed
+the half cycle from their falling edge to the gate by 146 ps (LCLK_F). They now stay on their gate's clock net.
+Table macros joined to the nearest register leaf were clocked 240 ps after the lanes' registers at FF and
+missed hold on the table inputs by 176 ps; joined at their lane's ``cclk`` pin they meet it with no delay
+cells.
+
+Lane results
+------------
+
+Global route of the lane, SS and FF, after repair with global-route parasitics::
+
+    scene      CCLK     LCLK_F    LCLK_S    max_delay
+    f200_ss    +0.3      +4.6     +559.0      +91.9
+    f200_ff  +171.7    +237.5     +652.8     +417.7
+
+The lane then has 53,421 cells (10,029 of them hold buffers), 9,430 um2 of cells and 66.2% utilization
+against the starting 58%. Detailed route had 17,752 violations after its first pass, 4,248 after the second
+and 3,180 after the third, at about 25 minutes a pass. It was still running when this record was written, so
+there is no routed lane, GDS or sign-off run yet.
+
+Top results
+-----------
+
+The top's CCLK registers arrive at 906 ps on average at SS, against the insertion target of 595 ps. The trunk
+to the lanes' pins takes about 570 ps, the lanes add about 200 ps of their own, and the tree builder delays the
+top's register tree to match. After the repairs in each mode, at SS with placement parasitics::
+
+    scene      CCLK     LCLK_F    LCLK_S    max_delay
+    f200_ss  -136.4    -262.1               +59.6
+    f100_ss   -47.5               +52.3     +59.5
+
+The LCLK_F miss is on the 4,096 descriptor inputs of ``f200``. The specification leaves 30 ps outside the lane
+for the port buffer and the wire from the die edge, but the lanes stand on the south core edge, so each port
+buffer is placed in the nearest free row (37 ps of buffer and 41 ps of wire), and hold repair at FF adds delay
+to the same paths (12,950 hold buffers in ``f200``, most of them there and on the scan paths). The CCLK miss is
+``exp_tready`` into the export stage's clock gate, whose clock pin is ahead of its registers.
+
+Not run or not met
+------------------
+
+- No level has a routed database, GDS, extracted parasitics or sign-off run from this pass.
+- Clock targets: the top misses CCLK insertion (about 906 ps against 595). Skew was not measured on a routed
+  layout.
+- The descriptor budget split needs room for port buffers under the lanes and a smaller lane share.
+- The lane's utilization after the tree and hold repair is 66.2%, above the starting 58%.

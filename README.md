@@ -17,59 +17,79 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 
 ## Targets and results
 
-The design is not signed off. Layout figures are from placement with ideal clocks (no clock tree, no routing),
-and the macro paths rest on the macros' typical-only views, so they are estimates.
+The design is not signed off. No level has a routed database, GDS or full sign-off run yet: the lane was in
+detailed routing and the top in global routing when these figures were taken. Layout figures after placement
+come from route-1 (clock trees built, repair in each mode, global-route or placement parasitics, scripts of
+commit 220729b), and rest on the macros' typical-only views, so they are estimates. The top's route-1 figures also
+rest on lane views written from the lane's global route.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e66d91e |
 | Bench runs on the RTL | all pass | 12 of 12 | signoff lock,design,bench, CI of e66d91e |
+| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, 5e66d67 |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | top 26 of 30 / 20 of 20; lane 28 of 30 / 16 of 20 | signoff mutants, CI of e66d91e |
-| Lane cells at synthesis | about 26,000 | 53,643 (first), 41,282 now | synth-1, place-2 |
-| Top logic cells at synthesis | about 14,000 | 14,165 (first), 16,266 now | synth-1, place-3 |
-| Lane utilization | 58% | 57.9% (128.7 x 112.6 um) | place-2 |
-| Top utilization at the 5:1 aspect | 52% | 49.3% (die 1045.0 x 209.0 um) | place-2 |
-| Lane CCLK at SS, placed | WNS at least -44 ps | +7.6 ps | place-3 |
-| Lane LCLK_F (f200) / LCLK_S (f100) at SS, placed | at least -50 / -78 ps | +76.6 / +471.3 ps | place-3 |
-| Top timing at SS, placed | within 5% of each period (CCLK at least -44 ps) | CCLK +75.5, LCLK_F +21.6, LCLK_S +336.6, bounded crossings +5.6 ps | place-3 |
-| SLVT share | at most 28% | 9.1% lane, 4.8% top (synthesis) | place-2 |
-| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990 | place-2 |
-| Clock trees, routing, IR drop, DRC, LVS, hold at FF | as specified | not built yet | |
+| Lane cells | about 26,000 | 41,282 at synthesis, 53,421 after the tree and repair | place-3, route-1 |
+| Top logic cells | about 14,000 | 16,266 at synthesis, 50,610 with taps after the tree and repair | place-3, route-1 |
+| Lane utilization | 58% | 57.9% placed, 66.6% after the tree and repair | place-3, route-1 |
+| Top utilization at the 5:1 aspect | 52% | 51.7% (die 1045.0 x 209.0 um) | route-1 |
+| Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
+| Lane timing at SS / FF, global route | no negative slack | CCLK +0.3, LCLK_F +4.6, LCLK_S +559.0 / CCLK +171.7 ps | route-1 |
+| Top timing at SS after the tree | no negative slack | f200 CCLK -136.4, LCLK_F -262.1 (descriptor inputs); f100 CCLK -47.5, LCLK_S +52.3 ps | route-1 |
+| CCLK insertion at SS | 595 ps | about 906 ps at the top's registers (placement parasitics) | route-1 |
+| Clock skew, lane clock insertion | 100 ps, 80 ps, 714 ps | not measured on a routed layout | |
+| SLVT share | at most 28% | 5.2% of 365,103 cells (placed) | slvt_share.py on place-3 |
+| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 68 of 68 chains (placed netlists) | scan_shift.py |
+| Four-state check | no control output unknown after reset | pass, 101 outputs at the top (placed netlists) | four_state.py |
+| Clock-switch check | 200 switches a lane | pass, 8 of 8 lanes, shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles (placed lane netlist) | clock_switch.py |
+| Routing, DRC, LVS, IR drop, hold at FF on the routed layout | as specified | not reached | |
 
-The place-2 figures come from the run recorded in [runs/place-2.rst](runs/place-2.rst), and the place-3 figures
-from [runs/place-3.rst](runs/place-3.rst), whose RTL, constraints and scripts are those of the commit that adds
-that record.
+The place-3 figures come from [runs/place-3.rst](runs/place-3.rst) and the route-1 figures from
+[runs/route-1.rst](runs/route-1.rst). The netlist checks ran on netlists written from the placed databases of
+place-3; they take the final netlists unchanged once those exist.
 
 ## Closed and open
 
-Closed: the specification with its derivations, the review table, the reference model and its tests, the RTL of
-both levels at full size, the self-checking testbench (twelve runs, passing, with mutants caught above the bar),
-the constraints of both levels in f200, f100 and shift, the sign-off configurations (`signoff lock` clean), and
-the flow from synthesis to placement of both levels, with both levels within their timing targets at placement.
+Closed: the specification with its derivations (including the outline from the measured areas), the review
+table, the reference model and its tests, the RTL of both levels at full size, the self-checking testbench
+(twelve runs, passing, with mutants caught above the bar and coverage above 90%, both in CI), the constraints of
+both levels in f200, f100 and shift, the sign-off configurations (`signoff lock` clean), the flow from
+synthesis through clock trees, repair in each mode, global and detailed routing, fill, GDS and the hand-off
+views, and the project's own checks (scan shift, four-state, clock switch, flat timing, clock trees,
+utilization, SLVT share and IR split), each seen to fail on its kept bad case.
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- The lane is about 1.6 times the cell estimate and the top logic 1.16 times at synthesis (26,703 cells as placed,
-  with port buffers and repair). The locked planned sizes (52,000
-  a lane and 28,000 at the top) are twice the requirement's estimates. Nothing was cut or padded to meet either.
-- With lanes of this size the 5:1 strip holds 49.3% at the top, not 52%.
-- Clock trees, routing, GDS and the sign-off runs of every check are not built yet, so nothing is signed off.
-- The misses above stand in signoff/pending with their figures.
-- At the top the descriptor ports feed lane blocks, whose registers `at_mean_arrival` does not see, so their
-  budgets count from the clock pin. With views from a lane that has its clock tree, about 700 ps of insertion
-  enters their hold checks. This must be settled before the routed views are used.
-- Four mutants survive (an epoch counter bit that matters only after 2^28 cycles, a clock-mux enable
+- The lane's detailed route had not converged (3,180 violations after its third pass), so there is no routed
+  database, GDS, parasitics or full sign-off run at either level, and the checks that need them have not run.
+- The top's CCLK tree reaches its registers at about 906 ps against the 595 ps insertion target.
+- The descriptor budget split leaves 30 ps outside the lane, which does not hold a port buffer placed beside a
+  lane that stands on the core edge, its wire and the hold repair; the f200 descriptor inputs miss setup by up
+  to 262 ps at SS.
+- `exp_tready` into the export stage's clock gate misses setup by 136 ps at SS.
+- The lane is 2.1 times the cell estimate after the tree and repair, and reaches 66.6% utilization in the
+  outline of the first synthesis; the top logic is 3.6 times its estimate, most of it hold buffers. The locked
+  planned sizes (52,000 a lane and 28,000 at the top) are twice the requirement's estimates.
+- Shift mode times the crossings between the core and lane clocks as ordinary SCLK paths, which takes about
+  4,200 hold buffers in each lane.
+- The lanes' views carry no SCLK arcs, so the top's shift mode does not time the lanes' lane-clock chains
+  through the lane.
+- Four mutants survive at the top (an epoch counter bit that matters only after 2^28 cycles, a clock-mux enable
   synchronizer whose fault shows only with traffic during a switch, a reset synchronizer clocked on the other
-  edge, and a macro clocked on the falling edge, which zero-delay simulation cannot tell apart).
+  edge, and a macro clocked on the falling edge, which zero-delay simulation cannot tell apart), and two of the
+  lane's draw (the test mux select and the scanner's time load).
 
 ## Using the repository
 
 Tools that the project needs, all installed on the build machine: `signoff` (the project's sign-off command),
-OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Python 3 and the ORFS ASAP7 platform files
-(`$FLOW_HOME/platforms/asap7`). The test command, which CI calls through `.ci/run`, is:
+OpenROAD with OpenSTA, Yosys with read_slang, KLayout, Verilator, Icarus Verilog, Python 3 and the ORFS ASAP7
+platform files (`$FLOW_HOME/platforms/asap7`). The test command, which CI calls through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench` and mutants on both levels, the
-lane's flow through placement with the floorplan and scan check and its bad cases, and `signoff run --early` on
-both levels. On a clean clone of e66d91e with an empty HOME it passed in 21 minutes. Other targets: `make lane-place`, `make lane-abstract`, `make top-place`.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's
+flow through placement with the floorplan and scan check, the bad cases of the floorplan and analysis checks,
+and `signoff run --early` on both levels. `make signoff` rebuilds both levels from the sources to GDS, runs
+`signoff` on each and every project check (it takes hours and runs outside CI). Other targets: `make lane`,
+`make top`, `make handoff` (GDS, LEF, Liberty a corner, netlists, SPEF and the SDC of each mode under
+build/handoff), `make scan-shift four-state clock-switch netlist-cases`.
