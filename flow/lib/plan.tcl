@@ -218,6 +218,7 @@ set chip_plan [dict create \
   aspect 5.0 \
   row_channel 10.0 \
   clock_channel 11.952 \
+  port_rows 10 \
   lane_margin 0.54 \
   die_margin 1.08 \
   lane_grid 0.432 \

@@ -16,7 +16,10 @@ set margin [dict get $chip_plan die_margin]
 set row_channel [dict get $chip_plan row_channel]
 set clock_channel [dict get $chip_plan clock_channel]
 set grid [dict get $chip_plan lane_grid]
-set die_height [snap_up [expr {$lane_height + $row_channel + $table_height + 2 * $margin}] $kit_row_height]
+set port_rows [dict get $chip_plan port_rows]
+set port_strip [expr {$port_rows * $kit_row_height}]
+set die_height [snap_up [expr {$port_strip + $lane_height + $row_channel + $table_height + 2 * $margin}] \
+                  $kit_row_height]
 set die_width [snap_up [expr {$die_height * [dict get $chip_plan aspect]}] $grid]
 set band [expr {[dict get $chip_plan lanes] * $lane_width + $clock_channel}]
 if {$band > $die_width - 2 * $margin} {
@@ -61,9 +64,10 @@ if {[dict size $lanes] != [dict get $chip_plan lanes] || [dict size $tables] != 
   error "flow: found [dict size $lanes] lanes, [dict size $tables] table pairs, histogram '$hist'"
 }
 
-# lanes in two abutting groups of four around the clock channel
+# Lanes in two abutting groups of four around the clock channel, above a strip of rows along the south edge
+# that holds the descriptor port buffers and their hold repair beside the ports and the lanes' pins.
 set band_x [snap_near [expr {($die_width - $band) / 2}] $grid]
-set lane_y $margin
+set lane_y [expr {$margin + $port_strip}]
 set half [expr {[dict get $chip_plan lanes] / 2}]
 set lane_x [dict create]
 dict for {lane inst} $lanes {
