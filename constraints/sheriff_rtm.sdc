@@ -100,10 +100,11 @@ set lane_clock_pin [by_mode lclk_f lclk_s sclk]
 # harder. Counted from the clock source instead, the 40 ps minimum would miss hold by the trunk latency on every
 # one of the 4,128 inputs. Sessions that hold both corners take the slow arrival, the larger one.
 set desc_ports [get_ports {desc_valid* desc_first* desc_data*}]
+# Early runs, before the lane's views are written, see a black box and take no arrival.
 set lane_arrival 0.0
-if {[llength $lane_view] && $mode ne "shift"} {
-  set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-  set lane_dir [expr {[info exists ::env(FLOW_LANE)] ? $::env(FLOW_LANE) : "build/rtm_lane"}]
+set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+set lane_dir [expr {[info exists ::env(FLOW_LANE)] ? $::env(FLOW_LANE) : "build/rtm_lane"}]
+if {[llength $lane_view] && $mode ne "shift" && [file exists $lane_dir/rtm_lane_$role.lib]} {
   set arrival_file [open $lane_dir/rtm_lane_${role}_arrival.txt]
   set lane_arrival [dict get [read $arrival_file] $lane_clock]
   close $arrival_file
@@ -151,8 +152,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 } else {
   # Outside shift the scan outputs follow the chains' last flops, though nothing samples them, so each gets a
-  # nominal budget against the clock of its chain: 400 ps after the next edge, because a lane at the end of the
-  # strip is 450 um from the scan pins in the clock channel. In lane k, chains 8k to 8k+2 run on the core clock
+  # nominal 100 ps against the clock of its chain. In lane k, chains 8k to 8k+2 run on the core clock
   # and 8k+3 to 8k+7 on the lane clock, whose registers the top sees only at the lane's clock pin, as for the
   # descriptors. The top's chains 64 to 66 run on the core clock and 67 on RCLK.
   set core_chains {scan_out[64] scan_out[65] scan_out[66]}
@@ -171,12 +171,12 @@ if {$mode eq "shift"} {
     } else {
       set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
     }
-    set_output_delay {*}$outside -max -400.0 [get_ports $lane_chains]
+    set_output_delay {*}$outside -max 100.0 [get_ports $lane_chains]
     set_output_delay {*}$outside -min 0.0 [get_ports $lane_chains]
   }
   foreach {clock ports} [list CCLK $core_chains RCLK {scan_out[67]}] {
     set outside [at_mean_arrival $clock]
-    set_output_delay {*}$outside -max -400.0 [get_ports $ports]
+    set_output_delay {*}$outside -max 100.0 [get_ports $ports]
     set_output_delay {*}$outside -min 0.0 [get_ports $ports]
   }
 }

@@ -5,6 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 import flat_timing
 from flat_timing import BUILD, LANE_NAME, LANES, CannotRun, Facts, Inputs, Session
 

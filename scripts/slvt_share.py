@@ -6,6 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 from utilization import CannotRun, DEFAULTS, LANE_LEF, LANES, PLACED, classify, read_layouts
 
 LIMIT = 28.0

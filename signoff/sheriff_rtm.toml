@@ -31,6 +31,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = "scan_out*"
+modes = ["f200", "f100"]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
