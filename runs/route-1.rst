@@ -53,12 +53,30 @@ Global route of the lane, SS and FF, after repair with global-route parasitics::
     f200_ff  +171.7    +237.5     +652.8     +417.7
 
 The lane then has 53,421 cells (10,029 of them hold buffers), 9,430 um2 of cells and 66.2% utilization
-against the starting 58%. Detailed route had 17,752 violations after its first pass, 4,248 after the second
-and 3,180 after the third, at about 25 minutes a pass. It was still running when this record was written, so
-there is no routed lane, GDS or sign-off run yet.
+against the starting 58%. Detailed route took 7,743 s at 8 threads and ended clean::
+
+    pass         0        1       2      3     4     5     6    7 (stubborn tiles)
+    violations   17,752   4,248   3,180  190   22    5     5    0
+
+    wire length 381,674 um, 634,424 vias
+
+Fill and the GDS followed (``runs/rtm_lane_final.png``); the fillers needed every threshold flavour, since a
+gap takes the implant of its neighbours.
 
 Top results
 -----------
+
+The top's first global route stalled in maze routing as the lane's had. The lanes stood on the south core
+edge, so the 4,128 descriptor port buffers and their hold repair were placed in the clock channel and the
+channels beside the macros, and their wires ran back over the lanes on M7 to the lanes' south pins. The top now
+has a strip of ten rows (2.7 um) under the lanes; the die is 1058.4 x 211.7 um. With the strip the descriptor
+inputs meet setup before repair (LCLK_F +21.1 ps at SS in ``f200``), but hold repair at FF found them about
+150 ps short and stopped at 22,282 buffers (RSZ-0060). The minimum of 40 ps counts from each lane's clock pin,
+while the lane's own hold repair assumed data 40 ps after the mean arrival at its registers, 241 ps later at FF.
+Sign-off holds the minimum to 40 ps as written, so the remedy lies in the lane: its capture registers on an
+early branch of its tree, or a lane minimum counted from its clock pin. This top run did not go on.
+
+The figures below are from the run before the strip.
 
 The top's CCLK registers arrive at 906 ps on average at SS, against the insertion target of 595 ps. The trunk
 to the lanes' pins takes about 570 ps, the lanes add about 200 ps of their own, and the tree builder delays the
@@ -77,7 +95,8 @@ to the same paths (12,950 hold buffers in ``f200``, most of them there and on th
 Not run or not met
 ------------------
 
-- No level has a routed database, GDS, extracted parasitics or sign-off run from this pass.
+- The top has no routed database or GDS from this pass. The lane's full sign-off run was started on the routed
+  lane when this record was written.
 - Clock targets: the top misses CCLK insertion (about 906 ps against 595). Skew was not measured on a routed
   layout.
 - The descriptor budget split needs room for port buffers under the lanes and a smaller lane share.

@@ -78,12 +78,12 @@ from the lane's global route. No level has been routed in full yet, so DRC count
 
    * - route-1
      - rtm_lane
-     - global route (detailed route running)
-     - CCLK +0.3, LCLK_F +4.6, LCLK_S +559.0; FF CCLK +171.7
+     - detailed route, fill, GDS
+     - CCLK +0.3, LCLK_F +4.6, LCLK_S +559.0; FF CCLK +171.7 (global route)
      - 0
      - repaired, FF +2.0 at the repair's end
      - no overflow reported
-     - 3,180 after pass 3
+     - 0 (17,752 after pass 0)
      - 9,485 (with taps)
    * - route-1
      - sheriff_rtm

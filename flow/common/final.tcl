@@ -3,13 +3,18 @@ stage_start $level final
 
 load_stage 5_route
 
-# Plain fillers only, because decap cells placed after routing can break the spacing to the wires.
-filler_placement [lmap size {{} xp5} {kit_cell FILLER$size}]
+# Plain fillers only, because decap cells placed after routing can break the spacing to the wires. Each
+# threshold flavour needs its own, since a gap takes the implant of its neighbours.
+set fillers {}
+foreach vt $kit_vts {
+  lappend fillers [kit_cell FILLER $vt] [kit_cell FILLERxp5 $vt]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 save_stage 6_final
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [lmap size {{} xp5} {kit_cell FILLER$size}] $build_dir/6_final.v
+write_verilog -remove_cells $fillers $build_dir/6_final.v
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner of the views
 define_process_corner -ext_model_index 0 X

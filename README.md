@@ -10,6 +10,8 @@ shift.
 
 ![placed sheriff_rtm: eight lanes below, table macro pairs and the histogram macro above](runs/sheriff_rtm_place.png)
 
+The routed lane, with its fill, is in [runs/rtm_lane_final.png](runs/rtm_lane_final.png).
+
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
 and the design review in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
@@ -17,8 +19,9 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 
 ## Targets and results
 
-The design is not signed off. No level has a routed database, GDS or full sign-off run yet: the lane was in
-detailed routing and the top in global routing when these figures were taken. Layout figures after placement
+The design is not signed off. The lane is routed with no router violations and has its GDS and views; its
+full sign-off run was started on that layout. The top has no routed database yet, because its hold repair
+after the tree did not finish (see below). Layout figures after placement
 come from route-1 (clock trees built, repair in each mode, global-route or placement parasitics, scripts of
 commit 220729b), and rest on the macros' typical-only views, so they are estimates. The top's route-1 figures also
 rest on lane views written from the lane's global route.
@@ -42,7 +45,8 @@ rest on lane views written from the lane's global route.
 | Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 68 of 68 chains (placed netlists) | scan_shift.py |
 | Four-state check | no control output unknown after reset | pass, 101 outputs at the top (placed netlists) | four_state.py |
 | Clock-switch check | 200 switches a lane | pass, 8 of 8 lanes, shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles (placed lane netlist) | clock_switch.py |
-| Routing, DRC, LVS, IR drop, hold at FF on the routed layout | as specified | not reached | |
+| Lane detailed route | no violations | 0 after 8 passes (17,752 after the first), 381,674 um of wire | route-1 |
+| Top routing, DRC, LVS, IR drop, hold at FF on the routed layouts | as specified | not reached | |
 
 The place-3 figures come from [runs/place-3.rst](runs/place-3.rst) and the route-1 figures from
 [runs/route-1.rst](runs/route-1.rst). The netlist checks ran on netlists written from the placed databases of
@@ -60,8 +64,11 @@ utilization, SLVT share and IR split), each seen to fail on its kept bad case.
 
 Open, each with its figure in signoff/pending:
 
-- The lane's detailed route had not converged (3,180 violations after its third pass), so there is no routed
-  database, GDS, parasitics or full sign-off run at either level, and the checks that need them have not run.
+- The top has no routed database, GDS or sign-off run, so the checks across the levels (flat timing, clock
+  trees, IR split) have not run on final data. With port rows under the lanes its descriptor inputs meet setup,
+  but miss hold at FF by about 150 ps, because the lane's own repair assumed data 40 ps after its registers'
+  mean arrival while the top counts the minimum from the lane's clock pin; the remedy lies in the lane (capture
+  registers on an early branch of its tree).
 - The top's CCLK tree reaches its registers at about 906 ps against the 595 ps insertion target.
 - The descriptor budget split leaves 30 ps outside the lane, which does not hold a port buffer placed beside a
   lane that stands on the core edge, its wire and the hold repair; the f200 descriptor inputs miss setup by up
