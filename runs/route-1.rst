@@ -63,6 +63,34 @@ against the starting 58%. Detailed route took 7,743 s at 8 threads and ended cle
 Fill and the GDS followed (``runs/rtm_lane_final.png``); the fillers needed every threshold flavour, since a
 gap takes the implant of its neighbours.
 
+Lane sign-off
+-------------
+
+``signoff run signoff/rtm_lane.toml`` on the routed lane took 47 minutes and gave SIGNOFF FAIL with 20 checks
+passed. DRC, LVS, the routing check, the grid, IR drop (0.36%, 2.5 mV, at 16.3 mW), power, equivalence, the
+bench on the synthesized and final netlists (24 runs), coverage and mutants passed. The failures::
+
+    structure    13 constant outputs: record bits 255 to 243, 0 by the record format (listed since)
+    crossings    FIFO rows named g_row[k].stored in the netlist, not rows (entry mended since)
+    rtl          1 of 15,001 registers: u_table_pipe.a_op[193], where synthesis folded a bit of FIFO 1's rows
+                 that every written word holds constant
+    slack        setup -14.4 ps on 9 rec_data outputs at SS; hold -4.3 ps (FF, 65 endpoints) in f200 and f100,
+                 -60.2 ps in shift from scan_in to the first flops of the lane-clock chains
+    clocks       CCLK port-register skew 52.0 ps against 44.4 ps; clock-pin slew 130 ps at TT on 74 pins
+    electrical   51 pins over 320 ps of slew at SS; 5 scan_in ports with no buffer, since buffer_ports skips
+                 inputs under case analysis
+    record       no runs/signoff.csv row
+
+The crossings and structure entries passed on a run of those two checks alone. The scan shift, four-state and
+clock-switch checks passed on the routed lane's netlist (8 chains; 8 control outputs; 8 lanes of 200 switches).
+
+The ECO stage (``flow/common/eco.tcl``) repairs one mode a session on the routed database with extracted
+parasitics and routes again the nets whose pins changed or moved. Its first round, for shift, added 4 hold
+buffers and touched 40 nets, but the incremental global route reported congestion (GRT-0116, now allowed) and
+the detailed route that followed showed 885,224 violations at 30% of its first pass, so it was stopped. The
+detailed route of a reloaded database evidently does not keep the untouched nets' routes; the next round must
+route only the touched nets. The final database above does not contain any ECO.
+
 Top results
 -----------
 
@@ -95,8 +123,8 @@ to the same paths (12,950 hold buffers in ``f200``, most of them there and on th
 Not run or not met
 ------------------
 
-- The top has no routed database or GDS from this pass. The lane's full sign-off run was started on the routed
-  lane when this record was written.
+- The top has no routed database or GDS from this pass, so its sign-off and the checks across the levels (flat
+  timing, clock trees, IR split) have not run on final data.
 - Clock targets: the top misses CCLK insertion (about 906 ps against 595). Skew was not measured on a routed
   layout.
 - The descriptor budget split needs room for port buffers under the lanes and a smaller lane share.

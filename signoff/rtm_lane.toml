@@ -78,6 +78,13 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["rec_data[243]", "rec_data[244]", "rec_data[245]", "rec_data[246]", "rec_data[247]", "rec_data[248]",
+         "rec_data[249]", "rec_data[250]", "rec_data[251]", "rec_data[252]", "rec_data[253]", "rec_data[254]",
+         "rec_data[255]"]
+reason = "record bits 255 to 243 are 0 in every record format of the interface specification"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -106,7 +113,7 @@ reason = "toggle handshake of the lane-clock counter reads"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo_*.rows"]
+from = ["u_fifo_*.g_row*.stored"]
 reason = "FIFO words, read only after the write pointer has passed its synchronizer"
 
 [[crossing]]

@@ -26,6 +26,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 
@@ -70,7 +71,8 @@ dict for {name net} $changed {
   incr touched
 }
 puts "flow: $touched nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_$mode.rpt
+# the routed wires fill the grid, so the few nets of the round may route through congestion for the router
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_eco_$mode.rpt
 detailed_route -output_drc $build_dir/eco_drc_$mode.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 global_connect
 

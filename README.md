@@ -19,9 +19,10 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 
 ## Targets and results
 
-The design is not signed off. The lane is routed with no router violations and has its GDS and views; its
-full sign-off run was started on that layout. The top has no routed database yet, because its hold repair
-after the tree did not finish (see below). Layout figures after placement
+The design is not signed off. The lane is routed with no router violations and has its GDS and views, and its
+full sign-off run passed 20 of its 27 checks (DRC, LVS, routing, grid, IR drop, power, equivalence and the bench
+on its netlists among them); the misses are small and listed below. The top has no routed database yet,
+because its hold repair after the tree did not finish (see below). Layout figures after placement
 come from route-1 (clock trees built, repair in each mode, global-route or placement parasitics, scripts of
 commit 220729b), and rest on the macros' typical-only views, so they are estimates. The top's route-1 figures also
 rest on lane views written from the lane's global route.
@@ -42,10 +43,16 @@ rest on lane views written from the lane's global route.
 | CCLK insertion at SS | 595 ps | about 906 ps at the top's registers (placement parasitics) | route-1 |
 | Clock skew, lane clock insertion | 100 ps, 80 ps, 714 ps | not measured on a routed layout | |
 | SLVT share | at most 28% | 5.2% of 365,103 cells (placed) | slvt_share.py on place-3 |
-| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 68 of 68 chains (placed netlists) | scan_shift.py |
-| Four-state check | no control output unknown after reset | pass, 101 outputs at the top (placed netlists) | four_state.py |
-| Clock-switch check | 200 switches a lane | pass, 8 of 8 lanes, shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles (placed lane netlist) | clock_switch.py |
+| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 8 of 8 chains on the routed lane netlist, 68 of 68 on the placed top with placed lanes | scan_shift.py |
+| Four-state check | no control output unknown after reset | pass on the routed lane netlist, and with 101 outputs at the placed top | four_state.py |
+| Clock-switch check | 200 switches a lane | pass on the routed lane netlist, 8 of 8 lanes, shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles, 578 of 578 descriptors counted | clock_switch.py |
 | Lane detailed route | no violations | 0 after 8 passes (17,752 after the first), 381,674 um of wire | route-1 |
+| Lane sign-off, every check | SIGNOFF PASS | FAIL: 20 of 27 pass; fails: rtl (1 register), slack, clocks, electrical, record; structure and crossings mended since | route-1 sign-off, 60f02ef |
+| Lane timing at sign-off, SS / FF | no negative slack | setup -14.4 ps (9 rec_data outputs) / +159.2 ps; hold -0.3 / -4.3 ps in f200, -60.2 / -40.9 ps in shift | route-1 sign-off |
+| Lane static IR drop | 1% of 3% | 0.36% (2.5 mV), 16.3 mW | route-1 sign-off |
+| Lane DRC, LVS, routing check | clean | pass, pass, pass | route-1 sign-off |
+| Lane bench on the netlists | pass | 24 of 24 runs (synthesized and final, three random starts and all ones) | route-1 sign-off |
+| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 52.0 ps, 130 ps on 74 pins | route-1 sign-off |
 | Top routing, DRC, LVS, IR drop, hold at FF on the routed layouts | as specified | not reached | |
 
 The place-3 figures come from [runs/place-3.rst](runs/place-3.rst) and the route-1 figures from
@@ -63,6 +70,12 @@ views, and the project's own checks (scan shift, four-state, clock switch, flat 
 utilization, SLVT share and IR split), each seen to fail on its kept bad case.
 
 Open, each with its figure in signoff/pending:
+
+- The lane's sign-off misses: setup by 14.4 ps on nine record outputs at SS, hold by up to 4.3 ps in the
+  functional modes and 60.2 ps in shift (scan inputs into the lane-clock chains), 51 pins over the slew limit,
+  five scan inputs without a port buffer, the CCLK port-register skew (52.0 against 44.4 ps), clock-pin slew at
+  TT (130 against 60 ps), and one register that the RTL check cannot match because synthesis folded a constant
+  FIFO bit. The ECO stage that should mend the timing and slew misses did not yet work on the routed database.
 
 - The top has no routed database, GDS or sign-off run, so the checks across the levels (flat timing, clock
   trees, IR split) have not run on final data. With port rows under the lanes its descriptor inputs meet setup,
