@@ -65,6 +65,14 @@ set lane_view [get_lib_cells -quiet */rtm_lane]
 # Read flat, with the lanes' netlists linked under the top, the lanes' registers are the top's own, and their
 # pins are no endpoints or reference pins.
 set lanes_flat [get_property [lindex [get_cells {g_lane*.u_lane}] 0] is_hierarchical]
+# A lane's clock pin is a reference only once the tree is built, as at_mean_arrival's registers are. Before it the
+# pin's arrival is the ideal edge, so the clock alone says the same.
+proc lane_pin_reference {clock lane pin} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return [list -clock $clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$pin"]]
+  }
+  return [list -clock $clock]
+}
 if {[llength $lane_view] && $mode ne "shift"} {
   set other_clock [by_mode lclk_s lclk_f none]
   set lane_pins {desc_valid[0] desc_valid[1] desc_first[0] desc_first[1]}
@@ -120,7 +128,7 @@ if {$mode eq "shift" || $lanes_flat} {
     for {set bit [expr {512 * $lane}]} {$bit < 512 * ($lane + 1)} {incr bit} {
       lappend ports [get_ports "desc_data\[$bit\]"]
     }
-    set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
+    set outside [lane_pin_reference $lane_clock $lane $lane_clock_pin]
     set_input_delay {*}$outside -max [expr {[by_mode 400.0 620.0 4000.0] + $lane_arrival}] $ports
     set_input_delay {*}$outside -min 40.0 $ports
   }
@@ -169,7 +177,7 @@ if {$mode eq "shift"} {
     if {$lanes_flat} {
       set outside [at_mean_arrival $lane_clock]
     } else {
-      set outside [list -clock $lane_clock -reference_pin [get_pins "g_lane\[$lane\].u_lane/$lane_clock_pin"]]
+      set outside [lane_pin_reference $lane_clock $lane $lane_clock_pin]
     }
     set_output_delay {*}$outside -max 100.0 [get_ports $lane_chains]
     set_output_delay {*}$outside -min 0.0 [get_ports $lane_chains]

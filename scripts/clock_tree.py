@@ -152,11 +152,7 @@ def main():
             print("clock-path slew: not read, since only arrivals are judged")
         else:
             inputs = Inputs(args)
-            missing = inputs.missing(corners)
-            if missing:
-                raise CannotRun("missing " + ", ".join(str(path) for path in missing))
-            if inputs.redefined():
-                raise CannotRun(f"{inputs.top_netlist} defines {', '.join(inputs.redefined())} again")
+            inputs.check(corners)
             limit = flat_timing.slew_limit([inputs.sdc, inputs.lane_sdc])
             if limit is None:
                 print("clock-path slew: no limit is set (no set_max_transition -clock_path in the constraints)")

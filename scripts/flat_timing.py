@@ -88,6 +88,14 @@ class Inputs:
                     seen.append(path)
         return seen
 
+    def check(self, corners):
+        """Stop where an input is missing, or where the top's netlist holds a lane module of its own."""
+        missing = self.missing(corners)
+        if missing:
+            raise CannotRun("missing " + ", ".join(str(path) for path in missing))
+        if self.redefined():
+            raise CannotRun(f"{self.top_netlist} defines {', '.join(self.redefined())} again")
+
 
 ESTIMATE = r"""
 source @KIT@
@@ -798,11 +806,7 @@ def main():
         modes = pick(args.modes, MODES, "mode")
         corners = pick(args.corners, CORNERS, "corner")
         inputs = Inputs(args)
-        missing = inputs.missing(corners)
-        if missing:
-            raise CannotRun("missing " + ", ".join(str(path) for path in missing))
-        if inputs.redefined():
-            raise CannotRun(f"{inputs.top_netlist} defines {', '.join(inputs.redefined())} again")
+        inputs.check(corners)
         limit = slew_limit([inputs.sdc, inputs.lane_sdc])
         sessions = []
         for mode in modes:

@@ -188,17 +188,53 @@ proc scan_domains {} {
   return $domains
 }
 
+# position in a serpentine over bands of the given height: the band, then the distance along it
+proc serpentine_key {x y band} {
+  set row [expr {int([ord::dbu_to_microns [expr {int($y)}]] / $band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
 # Flops of one domain in a serpentine over bands of the given height, so that each chain cut from the
 # order stays in one region.
 proc serpentine {insts band} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {int([ord::dbu_to_microns $y] / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list {*}[serpentine_key $x $y $band] $inst]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Flops grouped by the cell that drives their clock (a clock gate or the root), the groups in a serpentine of
+# their centres and the flops of a group in a serpentine, so that a chain leaves a gated branch only once.
+proc serpentine_by_gate {insts band} {
+  set groups [dict create]
+  foreach inst $insts {
+    set driver root
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    dict lappend groups $driver $inst
+  }
+  set keyed {}
+  dict for {driver members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set count [llength $members]
+    lappend keyed [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}] $band] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[serpentine [lindex $item 2] $band]
+  }
+  return $order
 }
 
 proc output_net {iterm} {
@@ -223,40 +259,6 @@ proc connect_port {iterm port} {
 
 # Chains are stitched by location within each clock domain and never cross domains. A chain must not
 # end on the first stage of a synchronizer, whose output can be metastable.
-# Flops grouped by the cell that drives their clock (a clock gate or the root), the groups in a serpentine of
-# their centres and the flops of a group in a serpentine, so that a chain leaves a gated branch only once.
-proc serpentine_by_gate {insts band} {
-  set groups [dict create]
-  foreach inst $insts {
-    set driver root
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    dict lappend groups $driver $inst
-  }
-  set keyed {}
-  dict for {driver members} $groups {
-    set x 0.0
-    set y 0.0
-    foreach inst $members {
-      lassign [$inst getLocation] ix iy
-      set x [expr {$x + $ix}]
-      set y [expr {$y + $iy}]
-    }
-    set count [llength $members]
-    set row [expr {int([ord::dbu_to_microns [expr {int($y / $count)}]] / $band)}]
-    set along [expr {$row % 2 ? -$x / $count : $x / $count}]
-    lappend keyed [list $row $along $members]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order {*}[serpentine [lindex $item 2] $band]
-  }
-  return $order
-}
-
 proc stitch_chains {plan inputs outputs file {band 10.0} {by_gate 0}} {
   set block [ord::get_db_block]
   set domains [scan_domains]

@@ -129,11 +129,6 @@ proc save_stage {name} {
 proc read_constraints {sdc mode {sta_mode ""}} {
   set ::env(SIGNOFF_MODE) $mode
   set ::mode $mode
-  # The sign-off helpers refuse a second input delay with a reference pin on a port, across the whole session.
-  # Each mode has delays of its own, so the record starts again for every mode.
-  if {$sta_mode ne "" && [namespace exists ::clock_arrival]} {
-    set ::clock_arrival::referenced {}
-  }
   set mode_args [expr {$sta_mode eq "" ? {} : [list -mode $sta_mode]}]
   utl::teeStringBegin
   set failed [catch {read_sdc {*}$mode_args $sdc} message]
