@@ -46,6 +46,13 @@ clock_repair = FLOW_LEVEL=$(1) FLOW_MODE=f200 FLOW_FROM=4_1_cts FLOW_TO=4_2_f200
 	FLOW_LEVEL=$(1) FLOW_MODE=f100 FLOW_FROM=4_3_shift FLOW_TO=4_cts \
 	  $(call stage,flow/common/clock_repair.tcl,$(2)/4_cts.log)
 
+# global route with repair in f200, then hold in shift once more against the routed estimate, in a session
+# of its own; the first session's database is kept beside the result
+global_route = FLOW_LEVEL=$(1) $(call stage,flow/common/global_route.tcl,$(2)/5_1_global_route.log) && \
+	cp $(2)/5_1_global_route.odb $(2)/5_1_global_route_f200.odb && \
+	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_FROM=5_1_global_route_f200 FLOW_TO=5_1_global_route \
+	  $(call stage,flow/common/global_route.tcl,$(2)/5_1_route_hold.log)
+
 # Stream the final DEF with the cells' layouts. KLayout finds the LEFs of its technology file relative
 # to the DEF's folder, so a run-time technology file is written beside it.
 gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
@@ -106,7 +113,7 @@ $(LANE)/4_cts.odb: $(LANE)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) 
 	@$(call clock_repair,rtm_lane,$(LANE))
 
 $(LANE)/5_1_global_route.odb: $(LANE)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
-	@FLOW_LEVEL=rtm_lane $(call stage,flow/common/global_route.tcl,$(LANE)/5_1_global_route.log)
+	@$(call global_route,rtm_lane,$(LANE))
 
 $(LANE)/5_route.odb: $(LANE)/5_1_global_route.odb $(call src,flow/common/route.tcl) $(call src,$(LANE_FLOW))
 	@FLOW_LEVEL=rtm_lane $(call stage,flow/common/route.tcl,$(LANE)/5_route.log)
@@ -168,7 +175,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(
 	@$(call clock_repair,sheriff_rtm,$(TOP))
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
-	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/global_route.tcl,$(TOP)/5_1_global_route.log)
+	@$(call global_route,sheriff_rtm,$(TOP))
 
 # The nets of any violation that the router leaves are routed again in a session of their own. The first
 # route is kept beside it, since a failed recipe deletes its target.

@@ -1,18 +1,25 @@
 source [file dirname [file dirname [file normalize [info script]]]]/$::env(FLOW_LEVEL)/setup.tcl
 source $flow_dir/lib/report.tcl
-stage_start $level global_route
 
-# f200 is the main mode, and shift and f100 were repaired after the tree
+# The first session routes the tree stage's database and repairs f200, the main mode; shift and f100 were
+# repaired after the tree. A second session (FLOW_MODE=shift) repairs hold in shift once more against the
+# routed estimate, since the SDC's port references are measured for one mode a session and route-4's sign-off
+# found the scan paths short by up to 29.4 ps in the lane and 53.9 ps at the top.
+set mode [flow_env FLOW_MODE f200]
+set first [expr {$mode eq "f200"}]
+stage_start $level [expr {$first ? "global_route" : "route_hold_$mode"}]
 set ::clock_tree_built 1
 read_corners $repair_corners $corner_extra_libs
-load_stage 4_cts
-set scenes [define_mode_corners $sdc f200 $repair_corners]
+load_stage [flow_env FLOW_FROM 4_cts]
+set scenes [define_mode_corners $sdc $mode $repair_corners]
 set_parasitics_model
 set_layers $min_layer $max_layer
 apply_dont_use
 
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-pin_access
+if {$first} {
+  pin_access
+}
 
 # The router blocks its top layer over a block whose obstructions reach the layer below, so it would take
 # every M7 track over the lanes. A level that names a router_top_layer routes with that layer on top at no
@@ -28,26 +35,31 @@ set congestion {}
 if {[info exists route_iterations]} {
   set congestion [list -allow_congestion -congestion_iterations $route_iterations]
 }
-file delete $build_dir/congestion.rpt
-global_route {*}$congestion -congestion_report_file $build_dir/congestion.rpt
-stage_mark route
-
-# Repair against the routed estimate, then route what moved. A buffer that repair drops onto a block can
-# lie further from a row than the legalizer looks by default, so a level may widen its search.
+# A buffer that repair drops onto a block can lie further from a row than the legalizer looks by default,
+# so a level may widen its search.
 set legalize {}
 if {[info exists legalize_distance]} {
   set legalize [list -max_displacement $legalize_distance]
 }
-# Extraction reads slew on long nets up to 13% above the routed estimate in the lane, so a level may ask
-# repair for a slew margin.
-estimate_parasitics -global_routing
-repair_design -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
-global_route -start_incremental
-detailed_placement {*}$legalize
-global_route -end_incremental {*}$congestion
+if {$first} {
+  file delete $build_dir/congestion.rpt
+  global_route {*}$congestion -congestion_report_file $build_dir/congestion.rpt
+  stage_mark route
 
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  # Extraction reads slew on long nets up to 13% above the routed estimate in the lane, so a level may ask
+  # repair for a slew margin.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
+  global_route -start_incremental
+  detailed_placement {*}$legalize
+  global_route -end_incremental {*}$congestion
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+} else {
+  estimate_parasitics -global_routing
+  report_hold_slack $build_dir/route_hold_$mode.txt $scenes
+}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement {*}$legalize
@@ -55,20 +67,7 @@ file delete $build_dir/congestion.rpt
 global_route -end_incremental {*}$congestion
 check_placement -verbose
 stage_mark repair
-# The last incremental route writes the first route's congestion report again, and writes none without
-# overflow. Without -allow_congestion the router stops with an error on any overflow, so only then does a
-# missing report mean none.
-if {[file exists $build_dir/congestion.rpt]} {
-  lassign [congestion_overflow $build_dir/congestion.rpt] overflow gcells
-} elseif {[llength $congestion] == 0} {
-  lassign {0 0} overflow gcells
-} else {
-  error "flow: the router allowed congestion and wrote no congestion report"
-}
-set stream [open $build_dir/global_route_overflow.txt w]
-puts $stream "overflow $overflow\ngcells $gcells"
-close $stream
-puts "flow: overflow $overflow in $gcells gcells after repair"
+write_overflow_report $congestion
 
 if {[info exists router_top_layer]} {
   check_guides_below $max_layer
@@ -76,11 +75,16 @@ if {[info exists router_top_layer]} {
 }
 
 estimate_parasitics -global_routing
-report_clock_slack $build_dir/global_route_timing.txt $scenes 2
+if {$first} {
+  set report $build_dir/global_route_timing.txt
+  report_clock_slack $report $scenes 2
+} else {
+  set report $build_dir/route_hold_$mode.txt
+  report_hold_slack $report $scenes a
+}
 foreach scene [lsearch -all -inline $scenes *_ff] {
-  report_checks -path_delay min -scenes $scene -format full_clock_expanded -digits 1 \
-    >> $build_dir/global_route_timing.txt
+  report_checks -path_delay min -scenes $scene -format full_clock_expanded -digits 1 >> $report
 }
 global_connect
-save_stage 5_1_global_route
+save_stage [flow_env FLOW_TO 5_1_global_route]
 stage_done

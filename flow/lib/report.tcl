@@ -195,3 +195,40 @@ proc congestion_overflow {report} {
   close $stream
   return [list $total $gcells]
 }
+
+# The last incremental route writes the first route's congestion report again, and writes none without
+# overflow. Without -allow_congestion the router stops with an error on any overflow, so only then does a
+# missing report mean none.
+proc write_overflow_report {congestion} {
+  global build_dir
+  if {[file exists $build_dir/congestion.rpt]} {
+    lassign [congestion_overflow $build_dir/congestion.rpt] overflow gcells
+  } elseif {[llength $congestion] == 0} {
+    lassign {0 0} overflow gcells
+  } else {
+    error "flow: the router allowed congestion and wrote no congestion report"
+  }
+  set stream [open $build_dir/global_route_overflow.txt w]
+  puts $stream "overflow $overflow\ngcells $gcells"
+  close $stream
+  puts "flow: overflow $overflow in $gcells gcells after repair"
+}
+
+# worst hold slack and the count of endpoints that miss it, in each scene
+proc report_hold_slack {file scenes {mode w}} {
+  set out [open $file $mode]
+  puts $out [format "%-12s %10s %8s" scene hold_ps failing]
+  foreach scene $scenes {
+    set worst none
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst [format %.1f $slack]
+      }
+    }
+    set failing [llength [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                            -endpoint_path_count 1 -slack_max 0]]
+    puts $out [format "%-12s %10s %8d" $scene $worst $failing]
+  }
+  close $out
+}

@@ -12,20 +12,20 @@ set_layers $min_layer $max_layer
 apply_dont_use
 
 # ports and electrical repair
+# scan_en, test_mode and the scan inputs are held by case analysis in the functional modes, so neither port
+# buffering nor repair sees them, and repair would leave every scan flop on one scan_en buffer. Their cases
+# are lifted while the ports are buffered and repair builds their trees.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports $held_inputs]
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 buffer_scan_inputs
-
-# scan_en is held by case analysis in every mode, so its slew is never computed and repair would leave
-# every scan flop on one buffer. The case is lifted while repair builds its tree.
-foreach mode $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
 repair_design
 foreach mode $modes {
   set_mode $mode
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $held_inputs]
 }
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -9,6 +9,8 @@ set min_layer M2
 set max_layer M6
 set place_density 0.10
 set scan_chains 8
+# inputs that the SDC holds at 0 in f200 and f100, whose cases placement lifts while it buffers and repairs
+set held_inputs {scan_en test_mode scan_in*}
 # chains in the order of the scan ports: core clock first, then the lane clock behind the clock mux
 set scan_split [list cclk 3 u_clk_mux.u_test.u_cell 5]
 set scan_exclude {u_clk_mux.* u_*_rst*_sync.*}

@@ -203,5 +203,10 @@ write_outline $build_dir/outline.txt [dict create \
   row_channel [expr {$macro_y - $lane_y - $lane_height}] clock_channel $clock_channel \
   hold_room_table [dict get $rooms [[dict get $tables 0 a] getName]] hold_room_hist [dict get $rooms [$hist getName]]]
 
+# Rows are cut around the lanes and macros here, before the supply grid, whose followpins run along the rows:
+# cut only at tap insertion, the rows had given route-4 an M2 VDD rail across the foot of every lane and macro,
+# 50 shorts with their obstructions in sign-off's routing check. Rows shorter than 14 um would get no tap.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
 save_stage 2_1_floorplan
 stage_done

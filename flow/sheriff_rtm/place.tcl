@@ -24,8 +24,17 @@ foreach inst [$block getInsts] {
 }
 
 # ports and electrical repair
+# scan_en, test_mode and the scan inputs are held by case analysis in the functional modes, so neither port
+# buffering nor repair sees them: route-4 left test_mode unbuffered on one net across the die (4.86 ns of
+# slew at the register clock root's select at sign-off) and scan_in[67] on its first flop (2.26 ns). Their
+# cases are lifted while the ports are buffered and repair builds their trees.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports $held_inputs]
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_scan_inputs
 
 # A tie cell for each constant lane input, beside its pin. One tie net for all lanes runs along the row of
 # lane pins from end to end of the die.
@@ -52,16 +61,10 @@ foreach port [get_ports {desc_valid* desc_first* desc_data*}] {
   }
 }
 
-# scan_en is held by case analysis in every mode, so its slew is never computed and repair would leave
-# every scan flop on one buffer. The case is lifted while repair builds its tree.
-foreach mode $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
 repair_design
 foreach mode $modes {
   set_mode $mode
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $held_inputs]
 }
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -13,6 +13,8 @@ set min_layer M2
 set max_layer M7
 set place_density 0.10
 set scan_chains 4
+# inputs that the SDC holds at 0 in f200 and f100, whose cases placement lifts while it buffers and repairs
+set held_inputs {scan_en test_mode scan_in*}
 # chains in the order of the scan ports: core clock first, then the register clock
 set scan_split [list u_cclk_root.u_cell 3 u_rclk_root.u_cell 1]
 set scan_ports_from 64
@@ -34,7 +36,9 @@ set all_modes {f200 f100 shift}
 set repair_corners {ss ff}
 set corner_extra_libs [dict create ss [list [lane_lib ss]] ff [list [lane_lib ff]]]
 set setup_margin 10
-set hold_margin 2
+# Sign-off read hold at FF in f200 up to 23.5 ps worse than the global-route estimate here (route-4: +2.3 ps
+# there, -21.2 ps at sign-off on 489 endpoints, between clock branches 112 ps apart), so repair aims above that.
+set hold_margin 25
 set route_adjustment 0.25
 set router_top_layer M8
 # legalizer search in um, enough to leave the middle of a lane

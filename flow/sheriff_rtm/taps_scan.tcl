@@ -4,7 +4,7 @@ stage_start $level taps_scan
 
 load_stage 2_2_pdn
 
-# Rows are cut around the lanes and macros. Rows shorter than 14 um would get no tap, so they go.
+# The floorplan has cut the rows around the lanes and macros; the halo and minimum width here are the same.
 tapcell -distance 25 -tapcell_master [kit_cell TAPCELL] -endcap_master [kit_cell TAPCELL] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 

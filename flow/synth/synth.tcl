@@ -24,13 +24,13 @@ foreach lib $libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# arrays stay registers: the FIFO rows have clocks of their own, which memory_map refuses
-set slang_args [list -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories \
-                  --top $top]
+set slang_args [list -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top $top]
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
-read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
+
+# arrays stay registers: the FIFO rows have clocks of their own, which memory_map refuses
+read_slang {*}$slang_args --no-implicit-memories {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
@@ -68,6 +68,62 @@ foreach module $blackboxes {
     setparam -unset $name $top/t:$module
   }
 }
+
+# A read of the RTL with implicit memories, as the rtl check of sign-off reads it, maps each array that the
+# front end takes as a memory to registers named ARRAY[WORD][BIT]. This flow keeps arrays as registers from
+# the start, so those bits would be named by their place in the flattened array (u_bins.counts[503]) and find
+# no partner in that check. A second read lists the arrays that become memories, with their shapes, and their
+# registers (and nets) are renamed to the memory map's names. Both come last, so that mapping is as before.
+design -push
+foreach lib $libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
+hierarchy -top $top
+procs
+flatten
+set array_shapes {}
+foreach memory [tee -q -s result.string select -list $top/m:*] {
+  set dump [tee -q -s result.string dump $memory]
+  if {![regexp {memory width (\d+) size (\d+)( offset (-?\d+))? ([\\$])(\S+)} $dump -> width size - offset kind name]} {
+    error "flow: cannot read the shape of memory $memory"
+  }
+  if {$kind ne "\\"} {
+    continue
+  }
+  if {$offset ne "" && $offset != 0} {
+    error "flow: memory $name starts at word $offset, which the renaming below does not handle"
+  }
+  lappend array_shapes $name $width $size
+}
+design -pop
+
+# An array declared [SIZE] keeps element 0 in its flattened vector's top word, so flat bit N is element
+# SIZE-1-N/WIDTH, bit N%WIDTH; the rtl check fails on any register that this maps wrongly.
+set array_report [open $out_dir/array_names.txt w]
+set cells [tee -q -s result.string select -list $top/c:*]
+set wires [tee -q -s result.string select -list $top/w:*]
+yosys cd $top
+foreach {name width size} $array_shapes {
+  set count 0
+  foreach object [concat $cells $wires] {
+    set object [string range $object [string length $top/] end]
+    if {[string first "$name\[" $object] != 0} {
+      continue
+    }
+    if {![regexp {^\[(\d+)\](.*)$} [string range $object [string length $name] end] -> flat rest]} {
+      continue
+    }
+    if {$flat >= $width * $size} {
+      error "flow: $object lies outside the $size words of $width bits of $name"
+    }
+    renames $object "$name\[[expr {$size - 1 - $flat / $width}]\]\[[expr {$flat % $width}]\]$rest"
+    incr count
+  }
+  puts $array_report "$name width $width size $size renamed $count"
+}
+yosys cd ..
+close $array_report
 
 tee -o $out_dir/synth_check.txt check
 tee -q -o $out_dir/synth_stat.txt stat {*}$lib_args
