@@ -46,37 +46,41 @@ lanes of 200 switches (shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles,
 Lane sign-off
 -------------
 
-``signoff run signoff/rtm_lane.toml -j 2 --record`` ran beside the top's flow. These checks had reported when
-this record was written::
+The first ``signoff run signoff/rtm_lane.toml -j 2 --record``, beside the top's flow, had not ended when that
+session's runs ended. Run again alone at ``-j 5`` (commit c58ef9f, 74 minutes), it ended with every check
+reported::
 
-    pass     lock, size, structure, placement, design, grid, lvs, equiv, crossings, coverage, power,
-             routing, bench, ir, parasitics, corners, drc, gatesim (24 runs)
-    open     slack (47 of 54 items), electrical (10 of 19 items)
+    pass     lock, size, structure, placement, design, grid, lvs, equiv, crossings, parasitics, corners,
+             coverage, bench (18 runs), power, routing, ir, drc, gatesim (24 runs), rtl, mutants,
+             constrained, exceptions, sdc
+    open     slack (47 of 54 items), electrical (10 of 19), clocks (16 of 21)
+    fail     rtl and record, each only on its pending row, which the run made obsolete
+    n/a      frozen, rebuilt, antenna, macros, levels, goals, faults
 
-IR drop is 0.38% on VDD (2.65 mV) and 0.35% on VSS at 16.3 mW. Against route-1, the functional modes now meet
-hold at every corner, shift misses hold by 29.4 ps on 3 scan paths in place of 60.2 ps, every scan input has
-its port buffer, and 35 pins are over the slew limit at SS in place of 51. Setup on the record outputs is worse::
+The rtl check, which had found 7,922 differing registers in the first run, passed this time, with 65 of
+45,565 compare points resting on random runs; its pairing of the array registers whose names differ between
+the RTL and the netlist succeeded here and not there (see trial-1, where synthesis now names them as the check
+does). The record check wrote the lane's figures to ``runs/signoff.csv``. Both pending rows are gone, and the
+run was repeated with them removed, and that repeat had not ended when the machine was replaced.
+
+IR drop is 0.38% on VDD (2.65 mV) at 16.3 mW. Against route-1, the functional modes now meet hold at every
+corner, shift misses hold by 29.4 ps on 3 scan paths in place of 60.2 ps, every scan input has its port
+buffer, and 35 pins are over the slew limit at SS in place of 51. Setup on the record outputs is worse::
 
     output_setup/f200/SS  -0.042892 ns, u_rec_builder.read_slot[2]$_SDFFE_PP0P_/QN to rec_data[1];
                           133 of 621 endpoints miss
     setup/f200/SS         -0.002021 ns, lreg_in_we to u_regs.read_sel[8]$_DFF_P_/D
     hold/shift/FF         -0.029372 ns, scan_in[7] to u_fifo_0.g_row[7].stored[101]$_DFF_P_/SI; 3 endpoints
+    port_skew/f200/SS     CCLK 45.8 ps (at most 44.4), u_rec_builder.g_slot[2].data[142] at 273 ps against
+                          a mean of 227 ps; 3 of 1,867 port registers
+    slew/f200/TT (clocks) 119.9 ps (at most 60) at u_rec_builder.g_slot[2].data[142]/CLK; 91 of 14,976 pins
 
 The record path's select register drives a buffer with 101 loads and 89.8 fF, and the OA22 at its far end
-takes 213 ps with 355 ps of input slew, the worst slew pin of the electrical check. The net kept its one
-buffer through repair after global route (``place746`` with 101 loads in that stage's path report). It wants a buffer tree that the repair does not build on its own,
-for example from a fanout limit in the lane's constraints.
-
-The rtl check then reported open::
-
-    registers: 7922 of 14006 registers' next states differ from the RTL: u_arbiter.last, u_bins.hist_bin[0], ...
-    note: 951 registers of the RTL have no partner: u_bins.counts[63][6], u_bins.counts[63][5], ...
-    note: 916 registers of the final netlist have no partner: u_bins.counts[0], u_bins.counts[100], ...
-
-Route-1's single miss (``a_op[193]``) is gone. The check says that every difference comes through the
-registers it could not pair, which its notes list with different indexing on the two sides; the cause was not
-traced in this run. The mutants, clocks, sdc, constrained and exceptions checks and the project checks had not reported
-when the session's runs ended, so the run has no verdict and wrote no runs/signoff.csv row.
+takes 213 ps with 355 ps of input slew, the worst slew pin of the electrical check. The same OA22 takes
+107.6 ps with placement estimates and 164.5 ps with the global-route estimate (a probe on this run's global
+route database), where the path keeps +76.1 and +15.7 ps, so no repair stage sees the miss. The shift hold
+miss counts the scan inputs from a reference register on the ``cclk`` branch at 151 ps, while the capture
+flop's clock arrives through ``sclk`` and the test mux at 201 ps (trial-1).
 
 Top
 ---
@@ -118,6 +122,36 @@ wait for complete runs of both levels. The decks group (DRC and LVS of the top's
 kernel's out-of-memory killer at 26.7 GB resident after 28 minutes, with the three other groups and the lane's
 sign-off running beside it, so it must run alone.
 
-The layout group had passed placement and grid; its routing, power and IR checks, and the whole timing group,
-had not reported when the session's runs ended. The checks across the levels (flat timing, clock trees, IR
-split) and ``make handoff`` for the top did not run.
+The groups were run again after the lane's complete run, at commit c58ef9f (bf8b72c for the hand-off
+views). The layout group ended with routing failed::
+
+    pass     placement, grid, macros, power (137.8 mW, 119.8 mW of it in the macros, an estimate on their
+             typical-only views), ir (1.495% on VDD, 10.5 mV)
+    fail     routing: 50 shorts, each a VDD rail on M2 against the obstruction of a lane or macro at its foot
+
+The supply grid was built before the rows were cut around the blocks, so its M1 and M2 followpins ran under
+every lane and macro; 16,986 rail shapes overlap a block in the scan-stage database. Trial-1 cuts the rows
+first and finds none.
+
+The timing group passed parasitics and corners; electrical and slack failed::
+
+    setup/f200/SS        -22.0 ps on 1 endpoint, u_hist.state[2] to u_hist.slot_valid[5] (f100 alike)
+    hold/f200/FF         -21.2 ps on 489 endpoints between record merge stages, whose clocks leave the tree
+                         112 ps apart; global route had estimated +2.3 ps after repair at a 2 ps margin
+    hold/shift/SS        -64.0 ps on 1 endpoint (scan_in[66])
+    hold/shift/FF        -53.9 ps on 570 endpoints, u_reg_port.u_engine.rdata to reg_rdata
+    output_hold/shift/FF -1.7 ps on 6 exp_tdata outputs
+    slew/SS              111 pins over 320 ps (27 at FF, 13 at TT), worst 5.20 ns at the register clock
+                         root's select, test_mode, which runs unbuffered across the die; 68 ports (scan
+                         inputs, test_mode, scan_en) meet logic with no buffer
+
+Placement had buffered and repaired only nets that case analysis does not hold, so the held test inputs got
+neither; trial-1 lifts the case analysis for those steps. The clocks, sdc, constrained and exceptions checks
+had not reported after more than an hour when the machine was replaced. The decks group, run again at one
+job with about 17 GB of other runs beside it, was stopped by the out-of-memory killer once more, at 29.5 GB.
+
+The project's IR split (``ir_split.py``) passed on the lane's complete run and the top's layout group: 0.378%
+in the lane and 1.495% at the top, 1.873% together. ``make handoff`` wrote the top's views after the fix of
+bf8b72c, which gives each Liberty corner a session of its own: three distinct Liberty files, the LEF, GDS,
+netlists, SPEF and an SDC for each mode. Flat timing was started on the two runs and had not ended, and the
+clock-tree script did not run, when the machine was replaced; neither has a result from route-4.

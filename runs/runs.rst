@@ -151,3 +151,7 @@ Records
   and the spacing rules that the held wires escape.
 - :doc:`route-4` both levels rebuilt from the sources on a new build machine, with the lane's fixes from its
   route-1 sign-off, the lane's sign-off and the top's route.
+- :doc:`trial-1` probes and flow fixes on copies of route-4's databases: the top's routing shorts, the
+  unbuffered test inputs, hold after global route, and the array registers' names.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.
