@@ -17,14 +17,20 @@ module rtm_rec_builder
   input  logic           rec_ready
 );
 
-  logic [2:0]     count;
-  logic [3:0]     write_slot;
-  logic [3:0]     read_slot;
-  logic [2:0]     lane;
-  logic           accept;
-  logic           pop;
-  record_fields_t slot_data [4];
-  record_fields_t head;
+  // The read pointer selects 240 record bits. As one register it drove a net of 101 loads across the
+  // output edge, whose far gates missed setup at sign-off (route-4, rec_data outputs), so each quarter of the
+  // record word has a copy of its own.
+  localparam int COPIES = 4;
+  localparam int COPY_BITS = 256 / COPIES;
+  localparam int LANE_LSB = 4;
+
+  logic [2:0]              count;
+  logic [3:0]              write_slot;
+  logic [COPIES-1:0][3:0]  read_slot;
+  logic [2:0]              lane;
+  logic                    accept;
+  logic                    pop;
+  logic [255:0]            slot_word [4];
 
   // a place freed by a pop in the same cycle is not counted
   assign room = ~count[2];
@@ -37,14 +43,16 @@ module rtm_rec_builder
     if (rst) begin
       count <= '0;
       write_slot <= 4'b0001;
-      read_slot <= 4'b0001;
+      read_slot <= {COPIES{4'b0001}};
     end else begin
       count <= count + {2'd0, accept} - {2'd0, pop};
       if (accept) begin
         write_slot <= {write_slot[2:0], write_slot[3]};
       end
       if (pop) begin
-        read_slot <= {read_slot[2:0], read_slot[3]};
+        for (int copy = 0; copy < COPIES; copy++) begin
+          read_slot[copy] <= {read_slot[copy][2:0], read_slot[copy][3]};
+        end
       end
     end
   end
@@ -65,7 +73,10 @@ module rtm_rec_builder
       data <= fields;
     end
 
-    assign slot_data[slot] = data;
+    // the record word of this place, with the lane field left to the output
+    assign slot_word[slot] = {13'd0, data.tuple, data.epoch, data.srtt, data.rtt_min, data.retx1, data.retx0,
+                              data.time16, data.stream, data.dir, data.tag, data.index, 3'd0, data.reason,
+                              data.kind};
   end
 
   // output
@@ -73,15 +84,16 @@ module rtm_rec_builder
     lane <= lane_id;
   end
 
-  always_comb begin
-    head = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      head |= slot_data[slot] & {$bits(record_fields_t){read_slot[slot]}};
-    end
-  end
-
   assign rec_valid = count != 3'd0;
-  assign rec_data = {13'd0, head.tuple, head.epoch, head.srtt, head.rtt_min, head.retx1, head.retx0,
-                     head.time16, head.stream, head.dir, head.tag, head.index, lane, head.reason, head.kind};
+
+  always_comb begin
+    rec_data = '0;
+    for (int pos = 0; pos < 256; pos++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        rec_data[pos] |= slot_word[slot][pos] & read_slot[pos / COPY_BITS][slot];
+      end
+    end
+    rec_data[LANE_LSB +: 3] = lane;
+  end
 
 endmodule
