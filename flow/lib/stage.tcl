@@ -142,6 +142,20 @@ proc read_constraints {sdc mode {sta_mode ""}} {
   }
 }
 
+# Sign-off counts the scan ports in shift, and the top's register port, from the SCLK register nearest the
+# mean arrival, which can lie on either branch of the tree: in route-4 the lane's reference sat at 151 ps
+# against 201 ps at the captures of its scan inputs, and a scan input that repair had held at +6.1 ps missed
+# hold by 29.4 ps at sign-off. Repair in shift holds these ports a margin beyond their written minimum; the
+# margin is the flow's own and never reaches a written SDC.
+proc hold_shift_ports {margin} {
+  if {$::mode ne "shift"} {
+    return
+  }
+  set reference [at_mean_arrival SCLK]
+  set_input_delay {*}$reference -min [expr {-$margin}] [get_ports -quiet scan_in*]
+  set_output_delay {*}$reference -min [expr {-$margin}] [get_ports -quiet {scan_out* reg_ack reg_rdata*}]
+}
+
 # a scene for each mode at one corner
 proc define_mode_scenes {sdc modes corner} {
   set libs [lmap lib [get_libs *] {get_name $lib}]
