@@ -142,3 +142,82 @@ proc balance_gates {clock exempt master step report} {
   }
   close $out
 }
+
+# The tree builder can leave a leaf of twenty sinks strung across the whole block, where the sinks of a clock
+# gate lie along an edge: in route-4 such leaves of the record builder's slots spanned 97 um, and their far
+# clock pins saw up to 119.9 ps of slew at TT at sign-off, against 60. Each leaf whose sinks spread over more
+# than the span in either direction is cut into stretches of that length along its longer side. The leaf's
+# buffer keeps the first stretch and a copy of it, fed from the same net, drives each other one, every buffer
+# at the centre of its stretch, so that no sink gets another stage.
+proc split_clock_leaves {span report} {
+  set block [ord::get_db_block]
+  set limit [expr {round($span * [$block getDefUnits])}]
+  set out [open $report w]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set feed [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $feed eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set extent [expr {max($dx, $dy)}]
+    if {$extent <= $limit} {
+      continue
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {int(ceil(double($extent) / $limit))}]
+    set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+    puts $out [format "%-60s %3d sinks over %6.1f um, %d stretches" [$net getName] [llength $sinks] \
+                 [expr {double($extent) / [$block getDefUnits]}] $groups]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set group [lrange $sinks $first [expr {$first + $size - 1}]]
+      if {$first == 0} {
+        set buffer $inst
+      } else {
+        set name clock_split_[incr split]
+        set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $leaf
+      }
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        if {$first > 0} {
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+        incr sx $x
+        incr sy $y
+      }
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts $out "$split buffers added"
+  close $out
+  return $split
+}

@@ -46,6 +46,7 @@ while {$removed} {
   }
 }
 
+split_clock_leaves 30.0 $build_dir/clock_leaves_split.txt
 balance_gates CCLK u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced.txt
 balance_gates LCLK_F u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced_lane.txt
 detailed_placement

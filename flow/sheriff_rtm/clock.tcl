@@ -312,6 +312,7 @@ foreach name $tree_nets {
   }
 }
 close $strays
+split_clock_leaves 30.0 $build_dir/clock_leaves_split.txt
 detailed_placement
 
 # branch balance
