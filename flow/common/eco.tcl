@@ -101,7 +101,7 @@ if {[dict size $changed]} {
 
   buffer_scan_inputs
 
-  set split [split_clock_leaves 40.0 8]
+  set split [split_leaves_at_gap 40.0 8]
   puts "flow: $split clock leaves split"
 
   # Sign-off times one corner a session. With both corners here, hold read up to 1 ps better than sign-off's

@@ -30,7 +30,7 @@ proc net_driver_centre {net} {
 # then breaks the clock slew limit, and the far group is clocked late. Such a leaf is split at the widest
 # gap between its registers: each group gets a buffer at its centre, fed from the branch net of the level
 # above whose driver is nearest, so that both stay at the depth of the other leaves.
-proc split_clock_leaves {spread_um min_sinks} {
+proc split_leaves_at_gap {spread_um min_sinks} {
   global clock_splits
   if {![info exists clock_splits]} {
     set clock_splits 0
