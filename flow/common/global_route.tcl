@@ -13,6 +13,17 @@ read_corners $repair_corners $corner_extra_libs
 load_stage [flow_env FLOW_FROM 4_cts]
 set scenes [define_mode_corners $sdc $mode $repair_corners]
 hold_shift_ports $shift_port_hold_margin
+# Extraction reads the lane's chain outputs slower than the routed estimate does: in route-4 the record
+# outputs stood at -8.2 ps here and at -42.9 ps at sign-off, through a select net strung along the output
+# edge. Repair here holds them to the lane SDC's chain budget (444.5 ps in f200) less 35 ps; the margin is the
+# flow's own and is taken off again before the stage's report.
+set tighten_chain [expr {$first && $level eq "rtm_lane"}]
+proc chain_output_budget {margin} {
+  set_output_delay {*}[at_mean_arrival CCLK] -max [expr {444.5 + $margin}] $::chain_outputs
+}
+if {$tighten_chain} {
+  chain_output_budget 35.0
+}
 set_parasitics_model
 set_layers $min_layer $max_layer
 apply_dont_use
@@ -75,6 +86,9 @@ if {[info exists router_top_layer]} {
   set_layers $min_layer $max_layer
 }
 
+if {$tighten_chain} {
+  chain_output_budget 0.0
+}
 estimate_parasitics -global_routing
 if {$first} {
   set report $build_dir/global_route_timing.txt
