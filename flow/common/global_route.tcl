@@ -73,10 +73,19 @@ if {$first} {
   report_hold_slack $build_dir/route_hold_$mode.txt $scenes
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
-global_route -start_incremental
-detailed_placement {*}$legalize
-file delete $build_dir/congestion.rpt
-global_route -end_incremental {*}$congestion
+if {$first || [llength $congestion] == 0} {
+  global_route -start_incremental
+  detailed_placement {*}$legalize
+  file delete $build_dir/congestion.rpt
+  global_route -end_incremental {*}$congestion
+} else {
+  # At a level that allows congestion, the second session routes again in full: its incremental route ends
+  # without a congestion report, having no first route in the session to take the report's name from.
+  detailed_placement {*}$legalize
+  pin_access
+  file delete $build_dir/congestion.rpt
+  global_route {*}$congestion -congestion_report_file $build_dir/congestion.rpt
+}
 check_placement -verbose
 stage_mark repair
 write_overflow_report $congestion
