@@ -131,3 +131,38 @@ and 48.7% utilization against the starting 52% (``utilization.py`` fails on it, 
 are 3.7% of the block's 495,221 cells with the eight lanes counted (``slvt_share.py``). The four-state check
 passed with 101 control outputs and the scan shift simulation with 68 of 68 chains, both on the routed top with
 the routed lanes. The picture ``runs/sheriff_rtm_final.png`` is the final stage's own, scaled to 1,400 pixels.
+
+Top sign-off
+------------
+
+The top's sign-off ran in four groups side by side, each with its own output folder: timing
+(parasitics, corners, slack, electrical, clocks), constraints (sdc, constrained, exceptions), layout
+(placement, grid, power, macros, IR drop, routing) and function with logic and project (lock, size,
+structure, design, equiv, rtl, bench, coverage, gatesim, crossings, mutants, goals, levels, record). DRC and
+LVS, which need the machine to themselves, did not run. What had reported when this record was written::
+
+    pass     lock, size, design, structure, equiv (6 items), bench (19 runs), rtl (6 items), coverage,
+             crossings, gatesim (24 runs), mutants (survivors 11, 18, 21 and 25 of the all-modules draw),
+             goals, record, grid, power (268.7 mW, an estimate on the macros' typical-only views, with each
+             lane at its own run's 16.35 mW), macros, placement, ir (1.529% on VDD, 10.7 mV), parasitics,
+             corners
+    open     slack (59 of 63 items), electrical (7 of 19), levels (the lane's report says FAIL)
+    fail     routing, only on its pending row: every item passes (0 shorts, 0 opens of 51,553 nets), and
+             the row is removed
+
+The rows cut around the blocks before the supply grid removed route-4's 50 rail shorts. The hold margin of
+25 ps removed route-4's f200 hold misses (-21.2 ps on 489 endpoints), at the cost of 8,435 hold buffers after
+the tree. The misses::
+
+    setup/f200,f100/SS   -33.7 ps on 3 endpoints, g_lane[4].u_lane/hist_valid to u_hist.slot_free[4]
+                         (a BUFx3 with 42.5 fF, then an AO21 of 221 ps)
+    output_setup/f200/SS -1.6 ps on scan_out[59], from g_lane[7]
+    hold/shift/FF        -7.3 ps on 33 endpoints, u_reg_port.host_addr[11] to core_addr[11] and other
+                         register-port crossings, timed in shift as SCLK paths
+    slew                 81 pins over 320 ps at SS, 9 at TT and FF, worst 555.5 ps at the port buffer of
+                         scan_out[20]; the register clock root's select sees 383.9 ps at TT (5.20 ns in
+                         route-4)
+    capacitance/shift    input20380/Y drives 95.0 fF against 92.16
+
+The IR split (``ir_split.py``) on the lane's run and the top's layout group passed: 0.341% in the lane and
+1.529% at the top, 1.870% together.

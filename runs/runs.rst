@@ -134,6 +134,26 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 0 (15,057 after pass 0)
      - 4,531 (with taps)
 
+   * - route-5
+     - rtm_lane
+     - detailed route, fill, GDS, views, complete sign-off
+     - sign-off: -23.6 (36 descriptor-input endpoints), -5.2 (one register, f100); global route CCLK +10.2
+     - -406.8 (f200, sign-off)
+     - 13,898 buffers; shift -70.5 at SS at sign-off
+     - 0
+     - 0 (28,893 after pass 0)
+     - 9,696 (with taps)
+
+   * - route-5
+     - sheriff_rtm
+     - detailed route, fill, GDS, part of sign-off
+     - global route: CCLK -15.4 (exp_tready), LCLK_F +21.0; FF CCLK +182.8
+     - -19.4 (global route)
+     - 9,984 buffers; shift -30.5 at FF at global route
+     - 222 in 177 gcells
+     - 0 (14,558 after pass 0)
+     - 5,021 (with taps)
+
 Records
 -------
 
@@ -153,5 +173,8 @@ Records
   route-1 sign-off, the lane's sign-off and the top's route.
 - :doc:`trial-1` probes and flow fixes on copies of route-4's databases: the top's routing shorts, the
   unbuffered test inputs, hold after global route, and the array registers' names.
+
+- :doc:`route-5` both levels rebuilt with trial-1's fixes and the changes from route-4's sign-off, the lane's
+  complete sign-off and the top's routed layout with part of its sign-off.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

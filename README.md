@@ -19,48 +19,50 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 
 ## Targets and results
 
-The design is not signed off. Both levels were rebuilt from the sources in route-4 (scripts of commit 6daff65),
-after the build machine and its build folder were replaced. The lane is routed with no router violations and
-has its GDS and views; its sign-off run of route-4 is listed below as far as it had reported. The top is routed
-against the routed lane's views with no router violations, filled and streamed to GDS with the lanes' layouts;
-its sign-off is listed below as far as it had reported. Layout figures come from route-1 (scripts of commit
-220729b), route-2 (the top's tree stage, e858b84), route-3 (the routed top, aae68df) and route-4, and rest on
-the macros' typical-only views where the top is concerned, so those are estimates.
+The design is not signed off. Both levels were rebuilt from the sources in route-5 (scripts of commit 3d9b497),
+after the build machine and its build folder were replaced again. The lane is routed with no router
+violations and has its GDS, views and a complete sign-off run, whose misses are listed below. The top is
+routed against the routed lane's views with no router violations, filled and streamed to GDS with the lanes'
+layouts; its sign-off is listed below as far as it had reported. The fixes that route-5's sign-off called for
+are committed after it (b8e777c and 7ec7075) and are in no routed layout yet. Figures that rest on the
+macros' typical-only views, at the top, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e66d91e |
-| Bench runs on the RTL | all pass | 12 of 12 | signoff lock,design,bench, CI of e66d91e |
-| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, 5e66d67 |
-| Mutants, all modules / control | 85% of 30 / 70% of 20 | top 26 of 30 / 20 of 20; lane 28 of 30 / 16 of 20 | signoff mutants, CI of e66d91e; both again on the RTL of 1ab445c |
-| Lane cells | about 26,000 | 41,282 at synthesis, 56,159 routed (12,584 hold buffers) besides 1,863 taps | place-3, route-4 |
-| Top logic cells | about 14,000 | 16,266 at synthesis, 30,872 routed (1,910 hold buffers) besides 9,399 taps | place-3, route-4 |
-| Lane utilization | 58% | 57.9% placed, 68.0% routed | place-3, route-4 (utilization.py) |
-| Top utilization at the 5:1 aspect | 52% | 48.2% of the routed top's cells and macros in the die of 1058.4 x 211.7 um that the lane band and the port strip set (utilization.py fails on it); 46.7% at synthesis | route-4 |
+| Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e668208 |
+| Bench runs on the RTL | all pass | lane 18 of 18, top 19 of 19 | signoff lock,design,bench, CI of e668208 |
+| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, CI of e668208 |
+| Mutants, all modules / control | 85% of 30 / 70% of 20 | top 26 of 30 / 20 of 20; lane 28 of 30 / 16 of 20 | signoff mutants, CI of e668208 |
+| Lane cells | about 26,000 | 41,434 at synthesis, 57,157 routed (13,898 hold buffers) besides 1,863 taps | route-5 |
+| Top logic cells | about 14,000 | 16,266 at synthesis, 37,965 routed (9,984 hold buffers) besides 9,399 taps | route-5 |
+| Lane utilization | 58% | 68.1% routed | route-5 (utilization.py) |
+| Top utilization at the 5:1 aspect | 52% | 48.7% of the routed top's cells and macros in the die of 1058.4 x 211.7 um that the lane band and the port strip set (utilization.py fails on it); 46.7% at synthesis | route-5 |
 | Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
-| Lane timing at SS / FF, global route | no negative slack | CCLK -8.2 (9 rec_data outputs), LCLK_F +15.2, LCLK_S +556.3 / CCLK +144.2 ps | route-4 |
-| Top timing at global route, SS / FF | no negative slack | CCLK +10.0, LCLK_F +37.3 (f200) / CCLK +185.9, LCLK_F +70.7 ps; hold repaired with 1,910 buffers | route-4 (global-route parasitics) |
+| Lane timing at global route, SS / FF | no negative slack | CCLK +10.2, LCLK_F +8.6, LCLK_S +558.7 / CCLK +198.5 ps; shift hold +22.7 / +6.0 ps | route-5 |
+| Top timing at global route, SS / FF | no negative slack | CCLK -15.4 (exp_tready, 2 endpoints), LCLK_F +21.0 / CCLK +182.8, LCLK_F +37.9 ps; shift hold at FF -30.5 ps on 33 register-port outputs after the second session's full route | route-5 (global-route parasitics) |
 | CCLK insertion at SS | 595 ps | 598.8 ps at the top's registers, lanes' registers 586 to 596 ps (tree stage, placement parasitics) | route-2 |
 | CCLK skew at SS, registers of both levels / with macros | 100 ps | 46 / 89 ps (tree stage, placement parasitics) | route-2 |
-| Clock skew and insertion on a routed layout | 100 ps, 80 ps, 714 ps | not measured: clock_tree.py reads both levels' sign-off runs, and the top's timing group had not reported | |
-| SLVT share | at most 28% | 4.0% of 480,144 cells (routed lane and top, eight lanes counted) | slvt_share.py on route-4 |
-| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 8 of 8 chains on the routed lane netlist (route-4), 68 of 68 on the routed top with routed lanes (route-3) | scan_shift.py |
-| Four-state check | no control output unknown after reset | pass with 8 outputs on the routed lane netlist (route-4), and with 101 outputs on the routed top (route-3) | four_state.py |
-| Clock-switch check | 200 switches a lane | pass on the routed lane netlist of route-4, 8 of 8 lanes, shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles, 578 of 578 descriptors counted | clock_switch.py |
-| Lane detailed route | no violations | 0 after 9 passes (26,525 after the first), 393,548 um of wire | route-4 |
-| Lane sign-off, every check | SIGNOFF PASS | not complete when the session's runs ended: 18 checks pass (DRC, LVS, routing, grid, IR drop, equivalence, crossings and the bench on the netlists among them); slack, electrical and rtl open; mutants, clocks, sdc, constrained, exceptions and the project checks had not reported | route-4 sign-off |
-| Lane timing at sign-off, SS / FF | no negative slack | setup -42.9 ps at SS on 133 rec_data outputs and -2.0 ps on one register input; hold met in f200 and f100, -29.4 ps (FF) on 3 scan paths in shift | route-4 sign-off |
-| Lane static IR drop | 1% of 3% | 0.38% on VDD (2.65 mV), 16.3 mW | route-4 sign-off |
-| Lane DRC, LVS, routing check | clean | pass, pass, pass | route-4 sign-off |
-| Lane bench on the netlists | pass | 24 of 24 runs (synthesized and final, three random starts and all ones) | route-4 sign-off |
-| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | not reported (route-1: 52.0 ps, 130 ps on 74 pins) | route-4 sign-off |
-| Top global route | no overflow | 176 in 137 gcells after 3 extra passes and the stage's repair | route-4 (190 in 141 in route-3) |
-| Top detailed route | no violations | 0 after 41 passes (15,057 after the first), 1,124,816 um of wire | route-4; 1 in route-3 |
-| Top routing, DRC, LVS, IR drop, hold at FF on the routed layouts | as specified | placement and grid pass; DRC and LVS stopped by the out-of-memory killer beside the other runs; timing, routing, power and IR drop had not reported | route-4 |
+| Clock skew and insertion on a routed layout | 100 ps, 80 ps, 714 ps | not measured: clock_tree.py reads both levels' sign-off runs, and the top's clocks check had not reported | |
+| SLVT share | at most 28% | 3.7% of 495,221 cells (routed lane and top, eight lanes counted) | slvt_share.py on route-5 |
+| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 8 of 8 chains on the routed lane netlist and 68 of 68 on the routed top with routed lanes | scan_shift.py on route-5 |
+| Four-state check | no control output unknown after reset | pass with 8 outputs on the routed lane netlist, and with 101 outputs on the routed top | four_state.py on route-5 |
+| Clock-switch check | 200 switches a lane | pass on the routed lane netlist, 8 of 8 lanes | clock_switch.py on route-5 |
+| Lane detailed route | no violations | 0 after 15 passes (28,893 after the first), 394,733 um of wire | route-5 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC, LVS, routing, grid, IR drop, equivalence, crossings, bench and gate-level runs, mutants, coverage, sdc among them); slack, electrical and clocks open; rtl fails on a pairing that passed alone | route-5 sign-off |
+| Lane timing at sign-off, SS / FF | no negative slack | setup -23.6 ps at SS on 36 descriptor-input endpoints (f200) and -5.2 ps on 1 (f100); hold met in f200 and f100, -70.5 ps (SS) / -25.2 ps (FF) on 3 scan inputs in shift; the record outputs pass | route-5 sign-off |
+| Lane static IR drop | 1% of 3% | 0.34% (2.39 mV), 16.35 mW | route-5 sign-off |
+| Lane slew | 320 ps | 105 pins over at SS, worst 467.6 ps, 99 on one select net | route-5 sign-off |
+| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 58.8 ps on 10 of 1,878 registers; 66.1 ps on 3 of 14,988 pins (route-4: 45.8 ps, 119.9 ps on 91) | route-5 sign-off |
+| Top global route | no overflow | 222 in 177 gcells after the stage's two sessions | route-5 (176 in 137 in route-4) |
+| Top detailed route | no violations | 0 after 9 passes (14,558 after the first), 1,133,768 um of wire | route-5 |
+| Top sign-off, every check | SIGNOFF PASS | not complete: 20 checks pass (IR drop, power, placement, grid, macros, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners among them), and routing passes every item; slack and electrical open; levels open on the lane's failed report; DRC and LVS not run; clocks, sdc, constrained and exceptions had not reported when the session's runs ended | route-5 sign-off, four groups |
+| Top timing at sign-off, SS / FF | no negative slack | setup -33.7 ps at SS on 3 endpoints (a lane's hist_valid into the histogram), output setup -1.6 ps on one scan output; hold met in f200 and f100 (route-4: -21.2 ps on 489 endpoints); shift hold -7.3 ps at FF on 33 register-port crossings | route-5 sign-off |
+| Top routing check | clean | pass: 0 shorts and 0 opens of 51,553 nets (50 rail shorts in route-4) | route-5 sign-off |
+| Top static IR drop, lane + top | 2%, sum 3% | top 1.529% (10.7 mV), lane 0.341%, sum 1.870% (ir_split.py); 268.7 mW with the eight lanes at 16.35 mW each and the macros' typical-only views, an estimate | route-5 sign-off |
+| Top slew | 320 ps | 81 pins over at SS, 9 at TT and FF, worst 555.5 ps (5.20 ns in route-4) | route-5 sign-off |
 
-The place-3 figures come from [runs/place-3.rst](runs/place-3.rst), the route-4 figures from
-[runs/route-4.rst](runs/route-4.rst), and the earlier runs' from their records listed in
-[runs/runs.rst](runs/runs.rst).
+The route-5 figures come from [runs/route-5.rst](runs/route-5.rst), and the earlier runs' from their records
+listed in [runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
 
@@ -74,35 +76,42 @@ utilization, SLVT share and IR split), each seen to fail on its kept bad case.
 
 Open, each with its figure in signoff/pending:
 
-- The lane's sign-off misses of route-4: setup by 42.9 ps on 133 record outputs at SS, where the record
-  select register drives a buffer with 101 loads whose far pins see 355 ps of slew, and by 2.0 ps on one
-  register input; hold by 29.4 ps on three scan paths in shift; 35 pins over the slew limit.
-  The rtl check finds 7,922 registers whose next states differ, all through registers that it could not pair
-  (951 of the RTL such as u_bins.counts[63][6], 916 of the netlist such as u_bins.counts[100]); the cause is
-  not traced.
-  The lane's mutants, clocks and sdc checks had not reported when the session's runs ended.
-  The ECO stage times the routed wires and reroutes only the nets it changes, but a round with hundreds of
-  changed nets takes more than 16 GB in the router, so it is not in the make chain.
-- The top routes clean and has its GDS (route-4). Of its sign-off, the function, logic and netlist checks
-  pass (bench, gatesim, equivalence, rtl, crossings, structure, coverage, mutants), placement and grid pass,
-  and levels and record fail until both levels have complete runs. Its DRC and LVS run was stopped by the
-  out-of-memory killer at 26.7 GB beside the other runs, and its timing, routing, power and IR checks had not
-  reported, so the checks across the levels (flat timing, clock trees on the routed layout, IR split) and the
-  hand-off views of the top have not run on final data.
+- The lane's sign-off misses of route-5: setup by 23.6 ps on 36 descriptor-input endpoints and by 5.2 ps on
+  one register in f100; hold by 70.5 ps at SS on three scan inputs in shift; 105 pins over the slew limit,
+  99 of them on the table pipeline's read-source select; CCLK port-register skew of 58.8 ps on 10 registers
+  and 66.1 ps of clock slew at TT on 3 pins. The port misses come from the reference register that the SDC's
+  `at_mean_arrival` picks at sign-off, which the flow's repair, on estimated arrivals, did not foresee
+  (route-5). The select net and the shift ports have fixes committed after route-5 (b8e777c: a copy of the
+  select for each quarter of the entry; 7ec7075: shift ports held against the earliest and latest SCLK
+  register), which no routed layout has yet; the descriptor inputs and the port skew have none.
+- The lane's rtl check failed in the full run on 7,917 registers through registers that it did not pair, and
+  passed 6 of 6 items alone on the same netlist, so its result does not repeat from run to run. The top's
+  levels check stays open while the lane's run says FAIL.
+- The top routes clean and has its GDS (route-5). Its function, logic and netlist checks pass (bench,
+  gatesim, equivalence, rtl, crossings, structure, coverage, mutants, goals, record), as do placement, grid,
+  macros, power, IR drop and the routing check (whose 50 rail shorts of route-4 are gone with the rows cut
+  before the supply grid). Its timing misses setup by 33.7 ps at SS on 3 endpoints, from a lane's
+  hist_valid into the histogram, and by 1.6 ps on one scan output; hold now holds in f200 and f100, and misses
+  by 7.3 ps at FF in shift on 33 register-port crossings; 81 pins are over the slew limit at SS.
+- The top's DRC and LVS need the machine to themselves (stopped by the out-of-memory killer at 26.7 and
+  29.5 GB in route-4 beside other runs) and were not run on route-5.
 - The sign-off command cannot see registers behind a hardened block's timing view, so at the top it offers only
   the ideal clock edge as the reference for the descriptor inputs and the lanes' lane-clock scan outputs. The
   SDC counts them from each lane's clock pin plus the lane's measured mean arrival, which the command's sdc check
   reads as written values outside the locked bounds (a 'tool:' row in signoff/pending); flat timing across the
-  hierarchy stands in once the top is routed.
-- The top's CCLK reaches its registers at 598.8 ps against the 595 ps insertion target (tree stage, placement
-  parasitics), and the export stage's clock gate is 131 ps ahead of the mean.
-- The lane is 2.1 times the cell estimate after the tree and repair, and reaches 66.6% utilization in the
-  outline of the first synthesis; the top logic is 2.1 times its estimate. The locked planned sizes (52,000 a
-  lane and 28,000 at the top) are twice the requirement's estimates.
+  hierarchy stands in.
+- The top's CCLK reaches its registers at 598.8 ps against the 595 ps insertion target (route-2, tree stage,
+  placement parasitics), and the export stage's clock gate is 131 ps ahead of the mean.
+- The lane is 2.2 times the cell estimate after the tree and repair, and the top logic 2.7 times its estimate
+  with hold repair at a 25 ps margin. The locked planned sizes (52,000 a lane and 28,000 at the top) are twice
+  the requirement's estimates, and the locked LCLK_S period (1.551516 ns) differs from the requirement's
+  (1.551515 ns) in the last digit; both stand as the specification's until the limits are corrected.
 - Shift mode times the crossings between the core and lane clocks as ordinary SCLK paths, which takes about
-  4,200 hold buffers in each lane.
+  4,300 hold buffers in each lane.
 - The lanes' views carry no SCLK arcs, so the top's shift mode does not time the lanes' lane-clock chains
   through the lane.
+- The ECO stage times the routed wires and reroutes only the nets it changes, but a round with hundreds of
+  changed nets takes more than 16 GB in the router, so it is not in the make chain.
 - Four mutants survive at the top (an epoch counter bit that matters only after 2^28 cycles, a clock-mux enable
   synchronizer whose fault shows only with traffic during a switch, a reset synchronizer clocked on the other
   edge, and a macro clocked on the falling edge, which zero-delay simulation cannot tell apart), and two of the
