@@ -43,6 +43,9 @@ module rtm_table_pipe
   output logic           count_miss
 );
 
+  localparam int SOURCE_COPIES = 4;
+  localparam int SOURCE_BITS = ENTRY_W / SOURCE_COPIES;
+
   logic           phase;
   logic           clearing;
   logic [8:0]     clear_index;
@@ -78,7 +81,8 @@ module rtm_table_pipe
 
   logic [8:0]     r1_index;
   logic           r1_from_hold;
-  logic [2:0]     r2_source;
+  // one-hot read source, a copy for each quarter of the entry (see the R2 mux below)
+  logic [SOURCE_COPIES-1:0][2:0] r2_source;
   logic           r2_from_write;
   entry_t         r2_entry;
   entry_t         u1_entry;
@@ -269,17 +273,26 @@ module rtm_table_pipe
   assign r1_index = ~r1_word_n.index;
   assign r1_from_hold = w_valid & (w_index == r1_index);
 
+  // Each source bit selects 256 entry bits. As one register a bit drove a net of 134 loads, whose far pins
+  // saw 468 ps of slew against 320 at sign-off (route-5, u_table_pipe.r2_source[2]), so each quarter of the
+  // entry has a copy of its own.
   always_ff @(posedge clk) begin
-    r2_source[0] <= ~r1_from_hold & ~r1_index[0];
-    r2_source[1] <= ~r1_from_hold & r1_index[0];
-    r2_source[2] <= r1_from_hold;
+    for (int copy = 0; copy < SOURCE_COPIES; copy++) begin
+      r2_source[copy][0] <= ~r1_from_hold & ~r1_index[0];
+      r2_source[copy][1] <= ~r1_from_hold & r1_index[0];
+      r2_source[copy][2] <= r1_from_hold;
+    end
   end
 
   // The update now in U2 is newer still. It is taken as it leaves U2, which closes the loop from
   // U1 through U2 back to U1 in two cycles and keeps the mux select off the U1 paths.
   assign r2_from_write = u2_valid & (u2_index == r2_word.index);
-  assign r2_entry = (data_a & {ENTRY_W{r2_source[0]}}) | (data_b & {ENTRY_W{r2_source[1]}})
-                    | (h1_entry & {ENTRY_W{r2_source[2]}});
+  always_comb begin
+    for (int pos = 0; pos < ENTRY_W; pos++) begin
+      r2_entry[pos] = (data_a[pos] & r2_source[pos / SOURCE_BITS][0]) | (data_b[pos] & r2_source[pos / SOURCE_BITS][1])
+                      | (h1_entry[pos] & r2_source[pos / SOURCE_BITS][2]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
