@@ -22,7 +22,8 @@ set corner_extra_libs {}
 set setup_margin 10
 # sign-off read hold at FF up to 4.3 ps worse than the routed estimate here
 set hold_margin 6
-# shift ports, beyond their written minimum (hold_shift_ports): the spread of SCLK across the tree's branches
-set shift_port_hold_margin 60
+# shift ports, beyond their written minimum against the earliest or latest SCLK register (hold_shift_ports),
+# for the gap between the routed estimate and extraction
+set shift_port_hold_margin 20
 set slew_margin 15
 set route_adjustment 0.25

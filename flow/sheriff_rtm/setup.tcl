@@ -39,8 +39,9 @@ set setup_margin 10
 # Sign-off read hold at FF in f200 up to 23.5 ps worse than the global-route estimate here (route-4: +2.3 ps
 # there, -21.2 ps at sign-off on 489 endpoints, between clock branches 112 ps apart), so repair aims above that.
 set hold_margin 25
-# shift ports, beyond their written minimum (hold_shift_ports): the spread of SCLK across the tree's branches
-set shift_port_hold_margin 60
+# shift ports, beyond their written minimum against the earliest or latest SCLK register (hold_shift_ports),
+# for the gap between the routed estimate and extraction
+set shift_port_hold_margin 20
 set route_adjustment 0.25
 set router_top_layer M8
 # legalizer search in um, enough to leave the middle of a lane
