@@ -3,7 +3,7 @@ trial-1: flow changes from route-4's sign-off, tried to placement and global rou
 
 Route-4's complete sign-off runs (see route-4) left misses in both levels. The changes below were tried in a
 separate checkout and build folder, on the route-4 sources, as far as placement or global route, and on copies
-of route-4's databases. None of them is yet in a routed layout: route-4's figures stand until the next build.
+of route-4's databases. None of them was in a routed layout when this record was written; route-5 is the first build with them.
 Timing is at SS with placement estimates unless a line says otherwise.
 
 Register names of arrays
