@@ -68,7 +68,7 @@ listed in [runs/runs.rst](runs/runs.rst).
 
 Closed: the specification with its derivations (including the outline from the measured areas), the review
 table, the reference model and its tests, the RTL of both levels at full size, the self-checking testbench
-(twelve runs, passing, with mutants caught above the bar and coverage above 90%, both in CI), the constraints of
+(18 runs in the lane and 19 at the top, passing, with mutants caught above the bar and coverage above 90%, both in CI), the constraints of
 both levels in f200, f100 and shift, the sign-off configurations (`signoff lock` clean), the flow from
 synthesis through clock trees, repair in each mode, global and detailed routing, fill, GDS and the hand-off
 views, and the project's own checks (scan shift, four-state, clock switch, flat timing, clock trees,
@@ -91,7 +91,7 @@ Open, each with its figure in signoff/pending:
   gatesim, equivalence, rtl, crossings, structure, coverage, mutants, goals, record), as do placement, grid,
   macros, power, IR drop and the routing check (whose 50 rail shorts of route-4 are gone with the rows cut
   before the supply grid). Its timing misses setup by 33.7 ps at SS on 3 endpoints, from a lane's
-  hist_valid into the histogram, and by 1.6 ps on one scan output; hold now holds in f200 and f100, and misses
+  hist_valid into the histogram, and by 1.6 ps on one scan output; hold is met in f200 and f100, and missed
   by 7.3 ps at FF in shift on 33 register-port crossings; 81 pins are over the slew limit at SS.
 - The top's DRC and LVS need the machine to themselves (stopped by the out-of-memory killer at 26.7 and
   29.5 GB in route-4 beside other runs) and were not run on route-5.
