@@ -166,3 +166,18 @@ the tree. The misses::
 
 The IR split (``ir_split.py``) on the lane's run and the top's layout group passed: 0.341% in the lane and
 1.529% at the top, 1.870% together.
+
+Flat timing (``flat_timing.py``, f200 at SS and FF only, the lane's run and the top's timing group, two
+sessions of about 17 minutes each)::
+
+    f200 SS   setup LCLK_F -112.1 ps, 1,304 endpoints (desc_valid[10] to g_lane[5].u_capture_0.active)
+              setup CCLK    -48.4 ps, 15 endpoints (g_lane[4] u_bins.hist_valid to u_hist.slot_free[4];
+                                     record outputs of g_lane[3] at -38.3 ps)
+              hold met (CCLK +10.1, LCLK_F +4.1 ps)
+    f200 FF   setup and hold met (hold CCLK +0.1, LCLK_F +0.6 ps)
+
+The descriptor inputs miss by far more flat than in either level's own run (-23.6 ps in the lane): the top's
+port budget and the lane's, each counted from a reference register, do not add up on the routed layouts.
+f100 and shift were not run. The clock-tree script, which reads the top's clocks check, and the top's clocks,
+sdc, constrained and exceptions checks had not reported when this record was written; ``make handoff`` was not
+run on route-5.
