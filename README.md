@@ -59,6 +59,7 @@ macros' typical-only views, at the top, are estimates.
 | Top timing at sign-off, SS / FF | no negative slack | setup -33.7 ps at SS on 3 endpoints (a lane's hist_valid into the histogram), output setup -1.6 ps on one scan output; hold met in f200 and f100 (route-4: -21.2 ps on 489 endpoints); shift hold -7.3 ps at FF on 33 register-port crossings | route-5 sign-off |
 | Top routing check | clean | pass: 0 shorts and 0 opens of 51,553 nets (50 rail shorts in route-4) | route-5 sign-off |
 | Top static IR drop, lane + top | 2%, sum 3% | top 1.529% (10.7 mV), lane 0.341%, sum 1.870% (ir_split.py); 268.7 mW with the eight lanes at 16.35 mW each and the macros' typical-only views, an estimate | route-5 sign-off |
+| Flat timing across the hierarchy, f200, SS / FF | no negative slack | SS: setup -112.1 ps on 1,304 LCLK_F endpoints (descriptor inputs into the lanes' capture registers) and -48.4 ps on 15 CCLK endpoints (hist_valid, record outputs); hold met / FF: setup and hold met (hold +0.1 ps on CCLK); f100 and shift not run | flat_timing.py on the route-5 sign-off runs |
 | Top slew | 320 ps | 81 pins over at SS, 9 at TT and FF, worst 555.5 ps (5.20 ns in route-4) | route-5 sign-off |
 
 The route-5 figures come from [runs/route-5.rst](runs/route-5.rst), and the earlier runs' from their records
@@ -93,6 +94,10 @@ Open, each with its figure in signoff/pending:
   before the supply grid). Its timing misses setup by 33.7 ps at SS on 3 endpoints, from a lane's
   hist_valid into the histogram, and by 1.6 ps on one scan output; hold is met in f200 and f100, and missed
   by 7.3 ps at FF in shift on 33 register-port crossings; 81 pins are over the slew limit at SS.
+- Flat timing across the hierarchy (both routed netlists, each lane copy with its own parasitics, f200 only)
+  misses setup at SS by 112.1 ps on 1,304 descriptor-input endpoints inside the lanes and by 48.4 ps on 15
+  CCLK endpoints; the lane's own run reads -23.6 ps on its descriptor inputs, so the budget split between the
+  top's descriptor ports and the lanes does not hold on the routed layouts. f100 and shift were not run.
 - The top's DRC and LVS need the machine to themselves (stopped by the out-of-memory killer at 26.7 and
   29.5 GB in route-4 beside other runs) and were not run on route-5.
 - The sign-off command cannot see registers behind a hardened block's timing view, so at the top it offers only
