@@ -86,11 +86,12 @@ set_input_delay {*}$outside -max [by_mode 355.6 355.6 4000.0] $table_inputs
 set_input_delay {*}$outside -min 0.0 $table_inputs
 
 # records, histogram and register chain
+set chain_budget [by_mode 444.5 444.5 4000.0]
 set chain_inputs [get_ports {rec_ready hist_ready lreg_in_* lreg_rsp_in_*}]
-set_input_delay {*}$outside -max [by_mode 444.5 444.5 4000.0] $chain_inputs
+set_input_delay {*}$outside -max $chain_budget $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
 set chain_outputs [get_ports {rec_valid rec_data* hist_valid hist_bin* hist_count* lreg_out_* lreg_rsp_out_*}]
-set_output_delay {*}$outside -max [by_mode 444.5 444.5 4000.0] $chain_outputs
+set_output_delay {*}$outside -max $chain_budget $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 # scan

@@ -289,7 +289,8 @@ module rtm_table_pipe
   assign r2_from_write = u2_valid & (u2_index == r2_word.index);
   always_comb begin
     for (int pos = 0; pos < ENTRY_W; pos++) begin
-      r2_entry[pos] = (data_a[pos] & r2_source[pos / SOURCE_BITS][0]) | (data_b[pos] & r2_source[pos / SOURCE_BITS][1])
+      r2_entry[pos] = (data_a[pos] & r2_source[pos / SOURCE_BITS][0])
+                      | (data_b[pos] & r2_source[pos / SOURCE_BITS][1])
                       | (h1_entry[pos] & r2_source[pos / SOURCE_BITS][2]);
     end
   end

@@ -2,7 +2,7 @@ route-5: both levels rebuilt with trial-1's fixes and the changes that route-4's
 ====================================================================================================
 
 The build machine was replaced again and its build folder lost. Both levels were rebuilt from a clean build
-folder with ``make lane`` and ``make top``, the lane at 12 threads and the top at 12, with the flow fixes of
+folder with ``make lane`` and ``make top``, the lane at 12 threads and the top at 12 (13 from its detailed route on), with the flow fixes of
 trial-1 (commit f6cb4be) and these changes, each from a miss of route-4's sign-off:
 
 - RTL (a3978dc): the record builder keeps a copy of its one-hot read pointer for each quarter of the record

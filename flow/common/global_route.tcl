@@ -15,11 +15,11 @@ set scenes [define_mode_corners $sdc $mode $repair_corners]
 hold_shift_ports $shift_port_hold_margin
 # Extraction reads the lane's chain outputs slower than the routed estimate does: in route-4 the record
 # outputs stood at -8.2 ps here and at -42.9 ps at sign-off, through a select net strung along the output
-# edge. Repair here holds them to the lane SDC's chain budget (444.5 ps in f200) less 35 ps; the margin is the
-# flow's own and is taken off again before the stage's report.
+# edge. Repair here holds them to the lane SDC's chain budget less 35 ps; the margin is the flow's own and is
+# taken off again before the stage's report.
 set tighten_chain [expr {$first && $level eq "rtm_lane"}]
 proc chain_output_budget {margin} {
-  set_output_delay {*}[at_mean_arrival CCLK] -max [expr {444.5 + $margin}] $::chain_outputs
+  set_output_delay {*}[at_mean_arrival CCLK] -max [expr {$::chain_budget + $margin}] $::chain_outputs
 }
 if {$tighten_chain} {
   chain_output_budget 35.0
