@@ -72,8 +72,9 @@ set core_clock [by_mode CCLK CCLK SCLK]
 
 # descriptors
 set desc_ports [get_ports {desc_valid* desc_first* desc_data*}]
+set desc_budget [by_mode 430.0 650.0 4000.0]
 set outside [at_mean_arrival $lane_clock]
-set_input_delay {*}$outside -max [by_mode 430.0 650.0 4000.0] $desc_ports
+set_input_delay {*}$outside -max $desc_budget $desc_ports
 set_input_delay {*}$outside -min [by_mode 40.0 40.0 0.0] $desc_ports
 
 # table macros

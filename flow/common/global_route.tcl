@@ -24,6 +24,15 @@ proc chain_output_budget {margin} {
 if {$tighten_chain} {
   chain_output_budget 35.0
 }
+# The descriptor inputs read 32 ps worse at sign-off than here in route-5 (-23.6 ps against +8.6 ps for the
+# lane clock at this stage), on paths that carry the shift mode's hold buffers, so repair holds them to the
+# SDC's budget less 35 ps as well, and the stage's report reads the SDC's own budget again.
+proc desc_input_budget {margin} {
+  set_input_delay {*}[at_mean_arrival $::lane_clock] -max [expr {$::desc_budget + $margin}] $::desc_ports
+}
+if {$tighten_chain} {
+  desc_input_budget 35.0
+}
 set_parasitics_model
 set_layers $min_layer $max_layer
 apply_dont_use
@@ -97,6 +106,7 @@ if {[info exists router_top_layer]} {
 
 if {$tighten_chain} {
   chain_output_budget 0.0
+  desc_input_budget 0.0
 }
 estimate_parasitics -global_routing
 if {$first} {
