@@ -143,6 +143,38 @@ proc balance_gates {clock exempt master step report} {
   close $out
 }
 
+# A gate whose registers the tree builder hangs too deep for a port budget moves one level up: its clock pin
+# leaves the net of the buffer that drives it for that buffer's own input net. In route-5 the record
+# builder's slot registers, which launch the record outputs, reached 287.9 ps against a mean of 229.2 ps at
+# sign-off, past the 44.4 ps that port registers may stray. balance_gates runs after this and delays a
+# raised gate again if it comes out early.
+proc raise_gates {pattern report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set raised 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "flow: clock gate [$inst getName] has no buffer driving its clock pin"
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    puts $out [format "%-50s from %s to %s" [$inst getName] [$net getName] [$feed getName]]
+    incr raised
+  }
+  if {$raised == 0} {
+    error "flow: no clock gate matches $pattern"
+  }
+  puts $out "$raised gates raised"
+  close $out
+}
+
 # The tree builder can leave a leaf of twenty sinks strung across the whole block, where the sinks of a clock
 # gate lie along an edge: in route-4 such leaves of the record builder's slots spanned 97 um, and their far
 # clock pins saw up to 119.9 ps of slew at TT at sign-off, against 60. Each leaf whose sinks spread over more
