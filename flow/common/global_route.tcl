@@ -37,6 +37,21 @@ set_parasitics_model
 set_layers $min_layer $max_layer
 apply_dont_use
 
+# Electrical repair at the slew margin that a level asks for. In a functional mode the inputs that the SDC
+# holds (held_inputs) have their cases lifted meanwhile, as in placement: route-5's top read up to 421.5 ps
+# of slew at SS on scan inputs' port buffers and 383.9 ps at TT on the register clock root's test_mode
+# select, nets that this stage's routing had lengthened and that its repair did not see under the cases.
+proc repair_electrical {} {
+  set lift [expr {$::mode ne "shift"}]
+  if {$lift} {
+    unset_case_analysis [get_ports $::held_inputs]
+  }
+  repair_design -slew_margin [expr {[info exists ::slew_margin] ? $::slew_margin : 0}]
+  if {$lift} {
+    set_case_analysis 0 [get_ports $::held_inputs]
+  }
+}
+
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 if {$first} {
   pin_access
@@ -70,7 +85,7 @@ if {$first} {
   # Extraction reads slew on long nets up to 13% above the routed estimate in the lane, so a level may ask
   # repair for a slew margin.
   estimate_parasitics -global_routing
-  repair_design -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
+  repair_electrical
   global_route -start_incremental
   detailed_placement {*}$legalize
   global_route -end_incremental {*}$congestion
@@ -82,6 +97,9 @@ if {$first} {
   report_hold_slack $build_dir/route_hold_$mode.txt $scenes
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
+# Hold buffers can string a net out to a far pin: route-5's top read 555.5 ps of slew at SS at the port
+# buffer of scan_out[20], behind the shift session's hold buffers. Electrical repair follows hold repair.
+repair_electrical
 if {$first || [llength $congestion] == 0} {
   global_route -start_incremental
   detailed_placement {*}$legalize

@@ -42,6 +42,9 @@ set hold_margin 25
 # shift ports, beyond their written minimum against the earliest or latest SCLK register (hold_shift_ports),
 # for the gap between the routed estimate and extraction
 set shift_port_hold_margin 20
+# route-5's sign-off read 81 pins over the 320 ps slew limit at SS, most of them within a quarter of it on long
+# nets that repair had left at its limit, so repair aims 15% below it, as in the lane
+set slew_margin 15
 set route_adjustment 0.25
 set router_top_layer M8
 # legalizer search in um, enough to leave the middle of a lane
