@@ -88,12 +88,25 @@ proc delay_gate {gate master} {
   delay_pin $gate CLK $master clock_delay_[incr clock_delays]
 }
 
+# whether a name matches one of a list of patterns
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The tree builder takes a clock gate for a sink with the insertion of its own subtree and balances it only
 # coarsely, so gated registers can arrive hundreds of picoseconds ahead of the rest. Buffers go in front of
-# each such gate until its registers' mean arrival is within a step of the ungated registers' mean.
+# each such gate until its registers' mean arrival is within a step of the ungated registers' mean. Gates and
+# registers that match a pattern of exempt are left as they are and out of the mean.
 proc balance_gates {clock exempt master step report} {
   global clock_delays
-  set clock_delays 0
+  if {![info exists clock_delays]} {
+    set clock_delays 0
+  }
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
   set clocked [dict create]
@@ -103,7 +116,7 @@ proc balance_gates {clock exempt master step report} {
   set gates {}
   set gated [dict create]
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match $exempt [$inst getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [matches_any $exempt [$inst getName]]} {
       continue
     }
     set pins [gated_clock_pins $inst]
@@ -116,7 +129,7 @@ proc balance_gates {clock exempt master step report} {
   }
   set free {}
   dict for {name flag} $clocked {
-    if {![dict exists $gated $name] && ![string match $exempt $name]} {
+    if {![dict exists $gated $name] && ![matches_any $exempt $name]} {
       lappend free $name
     }
   }
@@ -146,8 +159,8 @@ proc balance_gates {clock exempt master step report} {
 # A gate whose registers the tree builder hangs too deep for a port budget moves one level up: its clock pin
 # leaves the net of the buffer that drives it for that buffer's own input net. In route-5 the record
 # builder's slot registers, which launch the record outputs, reached 287.9 ps against a mean of 229.2 ps at
-# sign-off, past the 44.4 ps that port registers may stray. balance_gates runs after this and delays a
-# raised gate again if it comes out early.
+# sign-off, past the 44.4 ps that port registers may stray. A level leaves its raised gates out of
+# balance_gates, which would otherwise delay them again by the step that they gained.
 proc raise_gates {pattern report} {
   set block [ord::get_db_block]
   set out [open $report w]

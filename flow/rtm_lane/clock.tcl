@@ -47,8 +47,9 @@ while {$removed} {
 }
 
 split_clock_leaves 30.0 $build_dir/clock_leaves_split.txt
-raise_gates u_rec_builder.g_slot*.u_gate.u_cell $build_dir/clock_gates_raised.txt
-balance_gates CCLK u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced.txt
+set slot_gates u_rec_builder.g_slot*.u_gate.u_cell
+raise_gates $slot_gates $build_dir/clock_gates_raised.txt
+balance_gates CCLK [list u_clk_mux.* $slot_gates] [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced.txt
 balance_gates LCLK_F u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced_lane.txt
 detailed_placement
 check_placement -verbose
