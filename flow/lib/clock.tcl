@@ -100,8 +100,9 @@ proc matches_any {patterns name} {
 
 # The tree builder takes a clock gate for a sink with the insertion of its own subtree and balances it only
 # coarsely, so gated registers can arrive hundreds of picoseconds ahead of the rest. Buffers go in front of
-# each such gate until its registers' mean arrival is within a step of the ungated registers' mean. Gates and
-# registers that match a pattern of exempt are left as they are and out of the mean.
+# each such gate until its registers' mean arrival is within a step of the ungated registers' mean. A gate
+# that matches a pattern of exempt keeps its place, and its registers, like any register that matches one,
+# stay out of the mean.
 proc balance_gates {clock exempt master step report} {
   global clock_delays
   if {![info exists clock_delays]} {
@@ -116,12 +117,14 @@ proc balance_gates {clock exempt master step report} {
   set gates {}
   set gated [dict create]
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [matches_any $exempt [$inst getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
     set pins [gated_clock_pins $inst]
     if {[llength $pins] && [dict exists $clocked [string map {\\ {}} [lindex $pins 0]]]} {
-      lappend gates $inst
+      if {![matches_any $exempt [$inst getName]]} {
+        lappend gates $inst
+      }
       foreach pin $pins {
         dict set gated [string map {\\ {}} $pin] 1
       }
