@@ -35,7 +35,10 @@ proc lane_lib {corner} {
 set all_modes {f200 f100 shift}
 set repair_corners {ss ff}
 set corner_extra_libs [dict create ss [list [lane_lib ss]] ff [list [lane_lib ff]]]
-set setup_margin 10
+# Extraction scatters about the routed estimate by net: on route-5's top, nets of 10 to 50 fF read 1.00 of
+# the estimate in sum but 1.22 at the 90th percentile, and the histogram path that missed setup by 33.7 ps at
+# sign-off had 17.5 ps here. Repair aims 40 ps above the clock.
+set setup_margin 40
 # Sign-off read hold at FF in f200 up to 23.5 ps worse than the global-route estimate here (route-4: +2.3 ps
 # there, -21.2 ps at sign-off on 489 endpoints, between clock branches 112 ps apart), so repair aims above that.
 set hold_margin 25
