@@ -112,6 +112,16 @@ if {$first || [llength $congestion] == 0} {
   pin_access
   file delete $build_dir/congestion.rpt
   global_route {*}$congestion -congestion_report_file $build_dir/congestion.rpt
+  # The full route moves wires that hold repair had counted on: route-5's top read shift hold at FF at +1.0 ps
+  # before it and -30.5 ps on 33 endpoints after it. Hold is repaired once more on the new estimate, and an
+  # incremental route places what that adds.
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
+  repair_electrical
+  global_route -start_incremental
+  detailed_placement {*}$legalize
+  file delete $build_dir/congestion.rpt
+  global_route -end_incremental {*}$congestion
 }
 check_placement -verbose
 stage_mark repair
