@@ -38,6 +38,12 @@ if {$mode eq "shift"} {
   # The MAC clocks are held low while the chains shift, because the glitch-free mux that they feed is not scanned
   # and the test mux has deselected it.
   set_case_analysis 0 [get_ports {lclk_f lclk_s}]
+  # The descriptor inputs reach only scan flops' data inputs (940 of them, all SDFH/D, in route-6's first tree
+  # stage). While the chains shift the flops take their scan inputs, so nothing that the descriptors do is
+  # captured; the scan shift simulation drives them at random every cycle and checks every chain. They are held
+  # here so that the data-input checks, which the flops' Liberty models keep whatever scan_en is, ask no hold
+  # delay of them: that tree stage had put 3,554 hold buffers a lane on them, about 100 ps on each path.
+  set_case_analysis 0 [get_ports {desc_valid* desc_first* desc_data*}]
 } else {
   # functional: the test mux passes the glitch-free mux output
   set_case_analysis 0 [get_ports test_mode]

@@ -45,6 +45,11 @@ if {$mode eq "shift"} {
   # The MAC clocks are held low while the chains shift, because the lanes' glitch-free muxes that they feed
   # are not scanned and the lanes' test muxes have deselected them.
   set_case_analysis 0 [get_ports {lclk_f lclk_s}]
+  # The descriptor inputs reach only the lanes' scan flops' data inputs, so nothing that they do while the
+  # chains shift is captured; the scan shift simulation drives them at random every cycle and checks every
+  # chain. They are held here so that the data-input checks, which the flops' Liberty models keep whatever
+  # scan_en is, ask no hold delay of them, as in the lane's own shift mode.
+  set_case_analysis 0 [get_ports {desc_valid* desc_first* desc_data*}]
 } else {
   # functional: the clock roots pass cclk and rclk
   set_case_analysis 0 [get_ports test_mode]

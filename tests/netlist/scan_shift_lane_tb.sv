@@ -12,6 +12,19 @@ module scan_shift_lane_tb;
   string      out_file;
   int         out;
 
+  // The descriptor inputs change at random every cycle: the flops that they reach take their scan inputs
+  // while the chains shift, so no chain may see them. The shift mode's constraints hold them on that ground.
+  logic [1:0] desc_valid = '0;
+  logic [1:0] desc_first = '0;
+  logic [511:0] desc_data = '0;
+
+  task automatic shuffle_descriptors();
+    desc_valid = 2'($urandom);
+    desc_first = 2'($urandom);
+    for (int word = 0; word < 16; word++)
+      desc_data[32 * word +: 32] = $urandom;
+  endtask
+
   // The lane's cclk pin carries the top's CCLK root, which passes SCLK in shift. The lane clocks are held
   // low and the resets asserted, so that the unscanned registers stay known.
   rtm_lane dut (
@@ -26,9 +39,9 @@ module scan_shift_lane_tb;
     .scan_in           (scan_in),
     .scan_out          (scan_out),
     .lane_id           (3'd0),
-    .desc_valid        ('0),
-    .desc_first        ('0),
-    .desc_data         ('0),
+    .desc_valid        (desc_valid),
+    .desc_first        (desc_first),
+    .desc_data         (desc_data),
     .tbl_addr_a        (),
     .tbl_addr_b        (),
     .tbl_ce_a          (),
@@ -70,8 +83,10 @@ module scan_shift_lane_tb;
     #5;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
+      shuffle_descriptors();
       #5 sclk = 1'b1;
-      #4 $fwrite(out, "%b\n", scan_out);
+      #1 shuffle_descriptors();
+      #3 $fwrite(out, "%b\n", scan_out);
       #1 sclk = 1'b0;
     end
     $fclose(out);

@@ -12,6 +12,19 @@ module scan_shift_top_tb;
   string       out_file;
   int          out;
 
+  // The descriptor inputs change at random every cycle: the flops that they reach take their scan inputs
+  // while the chains shift, so no chain may see them. The shift mode's constraints hold them on that ground.
+  logic [15:0] desc_valid = '0;
+  logic [15:0] desc_first = '0;
+  logic [4095:0] desc_data = '0;
+
+  task automatic shuffle_descriptors();
+    desc_valid = 16'($urandom);
+    desc_first = 16'($urandom);
+    for (int word = 0; word < 128; word++)
+      desc_data[32 * word +: 32] = $urandom;
+  endtask
+
   // The clock roots and the lanes' test muxes pass SCLK, so cclk, rclk and the lane clocks are held low.
   // The resets are asserted, so that the unscanned registers stay known.
   sheriff_rtm dut (
@@ -27,9 +40,9 @@ module scan_shift_top_tb;
     .scan_en    (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .desc_valid ('0),
-    .desc_first ('0),
-    .desc_data  ('0),
+    .desc_valid (desc_valid),
+    .desc_first (desc_first),
+    .desc_data  (desc_data),
     .exp_tdata  (),
     .exp_tvalid (),
     .exp_tlast  (),
@@ -53,8 +66,10 @@ module scan_shift_top_tb;
     #5;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
+      shuffle_descriptors();
       #5 sclk = 1'b1;
-      #4 $fwrite(out, "%b\n", scan_out);
+      #1 shuffle_descriptors();
+      #3 $fwrite(out, "%b\n", scan_out);
       #1 sclk = 1'b0;
     end
     $fclose(out);
