@@ -12,18 +12,13 @@ module scan_shift_lane_tb;
   string      out_file;
   int         out;
 
-  // The descriptor inputs change at random every cycle: the flops that they reach take their scan inputs
+  // The descriptor inputs change at random twice a cycle: the flops that they reach take their scan inputs
   // while the chains shift, so no chain may see them. The shift mode's constraints hold them on that ground.
-  logic [1:0] desc_valid = '0;
-  logic [1:0] desc_first = '0;
-  logic [511:0] desc_data = '0;
-
-  task automatic shuffle_descriptors();
-    desc_valid = 2'($urandom);
-    desc_first = 2'($urandom);
-    for (int word = 0; word < 16; word++)
-      desc_data[32 * word +: 32] = $urandom;
-  endtask
+  logic shuffle = 1'b0;
+  wire [1:0] desc_valid;
+  wire [1:0] desc_first;
+  wire [511:0] desc_data;
+  descriptor_source #(.LANES(1)) descriptors (.shuffle, .desc_valid, .desc_first, .desc_data);
 
   // The lane's cclk pin carries the top's CCLK root, which passes SCLK in shift. The lane clocks are held
   // low and the resets asserted, so that the unscanned registers stay known.
@@ -83,9 +78,9 @@ module scan_shift_lane_tb;
     #5;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
-      shuffle_descriptors();
+      shuffle = ~shuffle;
       #5 sclk = 1'b1;
-      #1 shuffle_descriptors();
+      #1 shuffle = ~shuffle;
       #3 $fwrite(out, "%b\n", scan_out);
       #1 sclk = 1'b0;
     end

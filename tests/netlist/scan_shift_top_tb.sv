@@ -12,18 +12,13 @@ module scan_shift_top_tb;
   string       out_file;
   int          out;
 
-  // The descriptor inputs change at random every cycle: the flops that they reach take their scan inputs
+  // The descriptor inputs change at random twice a cycle: the flops that they reach take their scan inputs
   // while the chains shift, so no chain may see them. The shift mode's constraints hold them on that ground.
-  logic [15:0] desc_valid = '0;
-  logic [15:0] desc_first = '0;
-  logic [4095:0] desc_data = '0;
-
-  task automatic shuffle_descriptors();
-    desc_valid = 16'($urandom);
-    desc_first = 16'($urandom);
-    for (int word = 0; word < 128; word++)
-      desc_data[32 * word +: 32] = $urandom;
-  endtask
+  logic shuffle = 1'b0;
+  wire [15:0] desc_valid;
+  wire [15:0] desc_first;
+  wire [4095:0] desc_data;
+  descriptor_source #(.LANES(8)) descriptors (.shuffle, .desc_valid, .desc_first, .desc_data);
 
   // The clock roots and the lanes' test muxes pass SCLK, so cclk, rclk and the lane clocks are held low.
   // The resets are asserted, so that the unscanned registers stay known.
@@ -66,9 +61,9 @@ module scan_shift_top_tb;
     #5;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
-      shuffle_descriptors();
+      shuffle = ~shuffle;
       #5 sclk = 1'b1;
-      #1 shuffle_descriptors();
+      #1 shuffle = ~shuffle;
       #3 $fwrite(out, "%b\n", scan_out);
       #1 sclk = 1'b0;
     end
