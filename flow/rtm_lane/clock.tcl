@@ -1,5 +1,6 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/scan.tcl
 stage_start $level clock
 
 read_timing $corner
@@ -51,6 +52,7 @@ set slot_gates u_rec_builder.g_slot*.u_gate.u_cell
 raise_gates $slot_gates $build_dir/clock_gates_raised.txt
 balance_gates CCLK [list u_clk_mux.* $slot_gates] [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced.txt
 balance_gates LCLK_F u_clk_mux.* [kit_cell BUFx2] 15.0 $build_dir/clock_gates_balanced_lane.txt
+restitch_by_leaf $build_dir/scan_chains.txt 10.0 $build_dir/scan_restitched.txt
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/scan.tcl
 stage_start $level clock
 
 read_timing $corner [list [lane_lib $corner]]
@@ -365,6 +366,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 close $report
+restitch_by_leaf $build_dir/scan_chains.txt 10.0 $build_dir/scan_restitched.txt
 
 detailed_placement
 check_placement -verbose
