@@ -283,8 +283,41 @@ proc clock_driver {inst} {
   return root
 }
 
-# the flops of a chain in shift order, from its first flop along the scan inputs that each QN net feeds
-proc chain_members {first last length} {
+# the scan flop whose scan input a net feeds, directly or through buffers that repair put on the net; the
+# buffers passed go into the list named by hops
+proc scan_successor {net hops} {
+  upvar $hops passed
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend passed $inst
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# the flops of a chain in shift order, from its first flop along the scan inputs that each QN net feeds;
+# the buffers on the hops go into the list named by hops
+proc chain_members {first last length {hops ""}} {
+  if {$hops ne ""} {
+    upvar $hops passed
+  }
+  set passed {}
   set block [ord::get_db_block]
   set inst [$block findInst $first]
   if {$inst eq "NULL"} {
@@ -295,11 +328,7 @@ proc chain_members {first last length} {
     set next ""
     set net [[$inst findITerm QN] getNet]
     if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        }
-      }
+      set next [scan_successor $net passed]
     }
     if {$next eq "" || [llength $members] >= $length} {
       error "flow: the chain from $first breaks after [llength $members] flops at [$inst getName]"
@@ -311,6 +340,29 @@ proc chain_members {first last length} {
     error "flow: the chain from $first has [llength $members] flops, not $length"
   }
   return $members
+}
+
+# buffers of a list whose outputs drive nothing any more, removed until none is left
+proc remove_idle_buffers {buffers} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set kept {}
+    foreach inst $buffers {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+        set again 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set buffers $kept
+  }
+  return $removed
 }
 
 proc leaf_changes {members} {
@@ -334,7 +386,7 @@ proc restitch_by_leaf {file band report} {
   set in [open $file]
   gets $in
   set out [open $report w]
-  puts $out [format "%-6s %8s %14s %14s" chain length "leaf changes" "after"]
+  puts $out [format "%-6s %8s %14s %14s %8s" chain length "leaf changes" "after" "buffers removed"]
   set before_all 0
   set after_all 0
   while {[gets $in line] >= 0} {
@@ -344,7 +396,7 @@ proc restitch_by_leaf {file band report} {
       continue
     }
     lassign $words chain domain length first last
-    set members [chain_members $first $last $length]
+    set members [chain_members $first $last $length hops]
     set before [leaf_changes $members]
     set order [list [lindex $members 0] {*}[serpentine_by_gate [lrange $members 1 end-1] $band] [lindex $members end]]
     for {set i 1} {$i < [llength $order]} {incr i} {
@@ -352,8 +404,9 @@ proc restitch_by_leaf {file band report} {
       $si disconnect
       $si connect [output_net [[lindex $order [expr {$i - 1}]] findITerm QN]]
     }
+    set idle [remove_idle_buffers [lsort -unique $hops]]
     set after [leaf_changes [chain_members [[lindex $order 0] getName] [[lindex $order end] getName] $length]]
-    puts $out [format "%-6s %8d %14d %14d" $chain $length $before $after]
+    puts $out [format "%-6s %8d %14d %14d %8d" $chain $length $before $after $idle]
     incr before_all $before
     incr after_all $after
   }

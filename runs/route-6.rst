@@ -1,0 +1,57 @@
+route-6: both levels rebuilt with the fixes that route-5's sign-off called for
+===========================================================================
+
+Both levels were rebuilt with ``make lane`` (10 threads) and ``make top``, in the build folder of route-5,
+from the sources of commit ba87ce6. Route-5 had used the scripts of commit 3d9b497; these changes came after
+it, each from a miss of route-5's sign-off or a probe of its databases:
+
+- RTL (b8e777c): the table pipeline keeps four copies of its read-source select, one for each quarter of the
+  entry. As one register it drove 134 loads through a BUFx10, and 99 of them saw up to 467.6 ps of slew at SS
+  against 320 ps.
+- Shift ports (7ec7075): repair in shift holds the scan inputs against the earliest SCLK register and the
+  scan and register-port outputs against the latest, 20 ps beyond the written minimum, since sign-off's
+  reference register for SCLK sat on the ``cclk`` branch at 267.8 ps and the scan inputs' captures behind the
+  test mux at 380.9 ps.
+- Descriptor inputs (63047f5): the lane's first global-route session repairs them against the SDC's budget
+  less 35 ps, as it does the chain outputs. Route-5 read them at +8.6 ps (the lane clock's worst) at that
+  stage and at -23.6 ps at sign-off. A probe of route-5's final lane at FF in shift, with sign-off's
+  parasitics, found the path from ``desc_valid[0]`` carrying four hold buffers (three from the tree stage's
+  shift repair, one from global route's second session) and +44.8 ps of hold slack, so the flow's shift
+  repair had over-delayed it by about 40 ps against sign-off's reference register.
+- Record builder slot gates (fe02048, c0482c9, e71e986): the lane's tree stage hangs the four slot gates one
+  level higher in the core clock tree and leaves them out of gate balancing. On route-5's final lane with
+  sign-off's parasitics at SS, slots 0 and 2 had registers up to 308.0 and 293.8 ps (the CCLK mean over all
+  5,025 registers was 245.8 ps, the port registers' 229.2 ps in sign-off's own measure), which the raise
+  moves about 25 ps earlier. Balancing had put a buffer back in front of three of the raised gates.
+- Electrical repair at global route (6bbff72): the functional session lifts the held inputs' case analysis
+  around repair, as placement does, and each session repairs again after hold repair; the top repairs slew
+  with a 15% margin, as the lane does. Route-5's top had 81 pins over the slew limit at SS, up to 555.5 ps
+  behind shift hold buffers at a scan output's port buffer and 421.5 ps on scan inputs' port buffers.
+- Top setup margin (c7755c2): 40 ps at the tree and global-route stages, in place of 10. Route-5's top, with
+  its global-route estimate written as SPEF and compared by net with sign-off's extraction at SS (20,665
+  nets), read nets of 10 to 50 fF at 1.00 of the estimate in sum but 1.22 at the 90th percentile; the
+  histogram path that missed by 33.7 ps at sign-off stood at +17.5 ps on the estimate, 47 ps of it in
+  arrival, most on two nets whose capacitance read 23% and 16% above it.
+- Second global-route session at the top (76f20c4): hold is repaired again after the session's full route,
+  which had taken shift hold at FF from +1.0 to -30.5 ps on 33 endpoints in route-5.
+
+- Descriptor inputs in shift (d2ee7b1, 7bc1f43): both levels' shift mode holds the descriptor inputs by case
+  analysis. A first attempt at this build, from commit 76f20c4, was stopped in its lane's global route, whose
+  last incremental route had spent over 40 minutes in the router's maze stage. Its tree-stage database
+  carried 4,127 hold buffers at the lane's inputs, 3,554 of them on the descriptor inputs (three or four a
+  path, about 100 ps at SS), all from shift-mode repair: the descriptors reach only the data inputs of scan
+  flops (940 SDFH/D endpoints, traced on that database in ``f200``), whose Liberty models keep their data
+  checks whatever scan_en is, though the flops take their scan inputs while the chains shift. The scan
+  shift benches now drive the descriptors at random twice a cycle; with them the lane bench passed 8 of 8
+  chains on route-5's lane netlist and the top bench 68 of 68 on route-5's top and lane netlists. In the
+  second attempt, shift-mode repair after the tree added 121 hold buffers in the lane, against 4,143 in the
+  first, and global route ended at +59.5 ps on LCLK_F at SS (+8.6 ps in route-5).
+
+- Scan order by clock leaf (ba87ce6): the clock stage of each level restitches the chains once the tree is
+  built; each chain keeps its flops, its first and its last, and the flops between are ordered by the leaf
+  buffer that clocks them. A probe of the first attempt's tree stage (placement estimates, FF, ``f200``,
+  before repair) had counted 3,617 endpoints under the hold margin, 3,001 of them flops' scan inputs, and
+  repair had added 9,080 hold buffers there. On route-5's tree-stage lane database the restitch cut the hops
+  between leaves from 12,515 to 1,367 and the scan inputs under the hold margin from 2,568 to 115 (probe,
+  placement estimates, FF, ``f200``). The second attempt was stopped two minutes into its detailed route to
+  take this change, and the lane was rebuilt from its tree stage.
