@@ -197,13 +197,15 @@ proc raise_gates {pattern report} {
 # than the span in either direction is cut into stretches of that length along its longer side. The leaf's
 # buffer keeps the first stretch and a copy of it, fed from the same net, drives each other one, every buffer
 # at the centre of its stretch, so that no sink gets another stage.
-proc split_clock_leaves {span report} {
+# A level may name other buffers than the tree builder's leaves (patterns); a net that drives a buffer is no
+# leaf and is left as it is.
+proc split_clock_leaves {span report {patterns {clkbuf_leaf_*}}} {
   set block [ord::get_db_block]
   set limit [expr {round($span * [$block getDefUnits])}]
   set out [open $report w]
   set split 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![matches_any $patterns [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -212,8 +214,12 @@ proc split_clock_leaves {span report} {
       continue
     }
     set sinks {}
+    set drives_buffer 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set drives_buffer 1
+        }
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
           lassign [[$iterm getInst] getLocation] x y
@@ -221,7 +227,7 @@ proc split_clock_leaves {span report} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {[llength $sinks] < 2} {
+    if {[llength $sinks] < 2 || $drives_buffer} {
       continue
     }
     set xs [lmap sink $sinks {lindex $sink 1}]

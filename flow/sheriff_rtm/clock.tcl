@@ -313,7 +313,10 @@ foreach name $tree_nets {
   }
 }
 close $strays
-split_clock_leaves 30.0 $build_dir/clock_leaves_split.txt
+# The register clock's tree is small enough that the tree builder ends it on buffers of its third level,
+# not on leaves: in route-5 they drove up to 34 registers over 51 um, and 37 clock pins saw up to 111.3 ps
+# of slew at TT at sign-off, against 60 ps. They are split as leaves are.
+split_clock_leaves 30.0 $build_dir/clock_leaves_split.txt {clkbuf_leaf_* clkbuf_*_reg_clk}
 detailed_placement
 
 # branch balance
