@@ -55,3 +55,56 @@ it, each from a miss of route-5's sign-off or a probe of its databases:
   between leaves from 12,515 to 1,367 and the scan inputs under the hold margin from 2,568 to 115 (probe,
   placement estimates, FF, ``f200``). The second attempt was stopped two minutes into its detailed route to
   take this change, and the lane was rebuilt from its tree stage.
+
+Route-5's top: the checks that had not reported
+-----------------------------------------------
+
+Before this build, ``signoff run signoff/sheriff_rtm.toml -j 4 --only clocks,sdc,constrained,exceptions``
+ran on a copy of route-5's build folder (the top's routed layout with route-5's lane), in 7,557 s, beside the
+lane's flow::
+
+    pass     constrained (26 of 26), exceptions (3 of 3)
+    fail     clocks (18 of 21): clock-pin slew at TT 111.3 ps on 37 of 5,518 pins in every mode
+             (u_reg_port.host_wdata[29]), against 60 ps
+    open     sdc (29 of 33): the descriptor inputs and the lanes' lane-clock scan outputs, the two 'tool:'
+             rows of signoff/pending, tried again and failing as before
+
+The clock-pin slew sits behind the register clock's last buffers, which drove up to 34 registers over 51 um
+(commit eaee946 splits them as leaves are split). Port skew at the top passed at every corner.
+
+Lane
+----
+
+The lane was rebuilt from its synthesis (41,358 cells) at 10 threads. Placement reached +41.6 ps on CCLK and
++142.1 ps on LCLK_F at SS. The tree stage raised the four slot gates, added 41 copies of leaf buffers and restitched the
+chains: 12,496 hops between clock leaves before, 1,375 after. Hold repair after the tree added 2,307
+buffers in ``f200`` (9,080 in the first attempt, 8,935 in route-5), 124 in ``shift`` (4,143 and 4,278) and
+10 in ``f100``; global route added 52 in ``f200`` and the second session 1 in ``shift``. Global route ended
+with no overflow and this timing at its estimate::
+
+    scene      CCLK     LCLK_F    LCLK_S    max_delay
+    f200_ss   +10.5     +59.9     +558.0     +160.9
+    f200_ff  +201.6    +272.1     +652.8     +415.4
+    shift     hold +26.1 ps at SS and +6.1 ps at FF after the second session
+
+Detailed route took 2,634 s at 10 threads (3,972 s at 12 in route-5), 20.8 GB at its peak, and ended clean
+after 6 passes::
+
+    pass          0      1      2    3   4   5
+    violations  24,786  3,792  2,673  137  7   0
+
+The route has 369,191 um of wire and 590,004 vias, and the antenna check of the final stage found no
+violation. The lane has 47,509 cells with 1,863 taps (45,646 besides them, against 57,157 in route-5),
+8,856.1 um2, and 62.2% utilization (``utilization.py``, against 68.1%). The views' mean clock arrivals are
+CCLK 193.4, LCLK_F 428.2 and LCLK_S 427.6 ps at SS, 145.2, 305.7 and 305.1 ps at TT, and 117.9, 236.7 and
+235.9 ps at FF. Its LEF's pins and outline are those of route-5's.
+
+On the final netlist the scan shift simulation passed 8 of 8 chains (descriptors at random, longest 1,990
+flops) and the four-state check its 8 control outputs.
+
+The lane's flow ran from the clock stage on with ``flow/lib/clock.tcl`` of commit ba87ce6. Commits 5e5d3bb
+(the chain walk through buffers on scan hops) and eaee946 (name patterns for split leaves) change that file
+without changing what it does to the lane: ba87ce6's walk stops with an error at a buffered hop, and it found
+none, and the lane's leaves are split by the same pattern. The top's make ran with the lane's tree-stage
+database held as up to date (``make top -o build/rtm_lane/4_1_cts.odb``), so that it did not rebuild the lane
+for those edits.
