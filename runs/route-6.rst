@@ -108,3 +108,38 @@ without changing what it does to the lane: ba87ce6's walk stops with an error at
 none, and the lane's leaves are split by the same pattern. The top's make ran with the lane's tree-stage
 database held as up to date (``make top -o build/rtm_lane/4_1_cts.odb``), so that it did not rebuild the lane
 for those edits.
+
+Lane sign-off
+-------------
+
+``signoff run signoff/rtm_lane.toml -j 3 --record`` ran beside the top's flow (3,629 s) and ended with
+SIGNOFF FAIL::
+
+    pass     lock, placement, size, structure, design, equiv, lvs, grid, crossings, parasitics, corners,
+             routing, bench (18 runs), power (15.96 mW), coverage, ir, drc, gatesim (24 runs), mutants,
+             exceptions, constrained, sdc
+    open     slack (44 of 54 items), electrical (16 of 19), clocks (18 of 21)
+    fail     rtl, only on its pending row: every item passed, and the row is removed
+    n/a      frozen, rebuilt, macros, antenna, levels, goals, faults, record
+
+The descriptor inputs (-23.6 ps in route-5), the CCLK port-register skew (58.8 ps) and the table pipeline's
+select net (99 pins over the slew limit) now pass. The misses::
+
+    setup/f200,f100/SS   -17.4 ps on 15 endpoints, u_bins.urgent to u_bins.counts[45][0], through buffers of
+                         66 and 50 loads; global route had read +10.5 ps for CCLK
+    hold/f200,f100/FF    -2.4 ps on 2 endpoints, u_table_pipe.u2_time16[14] to u_rec_builder.g_slot[2].data[53]
+    hold/shift           -23.0 ps (SS), -12.5 (TT), -10.7 (FF) on 2 to 4 endpoints, scan_in[5] to
+                         u_fifo_0.g_row[4].stored[140]/SI
+    output_hold/shift    -10.1 ps (SS) on 24 outputs (tbl_wdata[245] from u_table_pipe.w_entry_n[245]),
+                         -6.3 (TT) on 36 and -6.7 (FF) on 57 (rec_data[173] from a slot register)
+    slew (all modes)     3 pins over 320 ps at SS, worst 337.4 ps
+    slew/TT (clocks)     68.2 ps on 2 of 14,988 clock pins (u_rec_builder.g_slot[3].data[139]), against 60
+
+The record outputs' hold in shift is new: the slot gates now hang one level higher, so the slot registers
+launch earlier against the SCLK reference register. The rtl check, which had failed in route-5's full run on
+registers that it did not pair, passed all its items; its pending row is removed and the run is repeated
+for a report that the top's levels check can read.
+
+The clock-switch check passed 8 of 8 lanes of 200 switches on the final netlist (shortest phase 493 ps,
+slowest switch 4.59 LCLK_S cycles, descriptor counts matching), as did the four-state check and the scan
+shift simulation above.

@@ -176,5 +176,8 @@ Records
 
 - :doc:`route-5` both levels rebuilt with trial-1's fixes and the changes from route-4's sign-off, the lane's
   complete sign-off and the top's routed layout with part of its sign-off.
+- :doc:`route-6` the descriptor inputs held in shift, the chains restitched by clock leaf, the slot gates
+  raised; the lane rebuilt with its complete sign-off (hold buffers from 13,898 to 2,494), the top rebuilt
+  against it, and route-5's top checks that had not reported.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

@@ -19,51 +19,19 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 
 ## Targets and results
 
-The design is not signed off. Both levels were rebuilt from the sources in route-5 (scripts of commit 3d9b497),
-after the build machine and its build folder were replaced again. The lane is routed with no router
-violations and has its GDS, views and a complete sign-off run, whose misses are listed below. The top is
-routed against the routed lane's views with no router violations, filled and streamed to GDS with the lanes'
-layouts; its sign-off is listed below as far as it had reported. The fixes that route-5's sign-off called for
-are committed after it (b8e777c and 7ec7075) and are in no routed layout yet. Figures that rest on the
-macros' typical-only views, at the top, are estimates.
+The design is not signed off. In route-6 the lane was rebuilt from the sources (flow of commit ba87ce6 from
+its clock stage on, the earlier stages' scripts unchanged since) with the fixes that route-5's sign-off
+called for: the descriptor inputs held in shift, the scan chains restitched by clock leaf after the tree,
+the record builder's slot gates raised in the tree, and electrical repair after hold repair. Its hold buffers
+fell from 13,898 to 2,494. It is routed with no router violations and has its GDS, views and a complete
+sign-off run, whose misses are listed below. The top was rebuilt against that lane (flow of commit eaee946);
+where its route-6 figures are missing below, its layout or sign-off had not finished when this page was
+written, and route-5's figures stand with their run named. Figures that rest on the macros' typical-only
+views, at the top, are estimates.
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e668208 |
-| Bench runs on the RTL | all pass | lane 18 of 18, top 19 of 19 | signoff lock,design,bench, CI of e668208 |
-| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, CI of e668208 |
-| Mutants, all modules / control | 85% of 30 / 70% of 20 | top 26 of 30 / 20 of 20; lane 28 of 30 / 16 of 20 | signoff mutants, CI of e668208 |
-| Lane cells | about 26,000 | 41,434 at synthesis, 57,157 routed (13,898 hold buffers) besides 1,863 taps | route-5 |
-| Top logic cells | about 14,000 | 16,266 at synthesis, 37,965 routed (9,984 hold buffers) besides 9,399 taps | route-5 |
-| Lane utilization | 58% | 68.1% routed | route-5 (utilization.py) |
-| Top utilization at the 5:1 aspect | 52% | 48.7% of the routed top's cells and macros in the die of 1058.4 x 211.7 um that the lane band and the port strip set (utilization.py fails on it); 46.7% at synthesis | route-5 |
-| Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
-| Lane timing at global route, SS / FF | no negative slack | CCLK +10.2, LCLK_F +8.6, LCLK_S +558.7 / CCLK +198.5 ps; shift hold +22.7 / +6.0 ps | route-5 |
-| Top timing at global route, SS / FF | no negative slack | CCLK -15.4 (exp_tready, 2 endpoints), LCLK_F +21.0 / CCLK +182.8, LCLK_F +37.9 ps; shift hold at FF -30.5 ps on 33 register-port outputs after the second session's full route | route-5 (global-route parasitics) |
-| CCLK insertion at SS | 595 ps | 598.8 ps at the top's registers, lanes' registers 586 to 596 ps (tree stage, placement parasitics) | route-2 |
-| CCLK skew at SS, registers of both levels / with macros | 100 ps | 46 / 89 ps (tree stage, placement parasitics) | route-2 |
-| Clock skew and insertion on a routed layout | 100 ps, 80 ps, 714 ps | not measured: clock_tree.py reads both levels' sign-off runs, and the top's clocks check had not reported | |
-| SLVT share | at most 28% | 3.7% of 495,221 cells (routed lane and top, eight lanes counted) | slvt_share.py on route-5 |
-| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990; shift simulation passes 8 of 8 chains on the routed lane netlist and 68 of 68 on the routed top with routed lanes | scan_shift.py on route-5 |
-| Four-state check | no control output unknown after reset | pass with 8 outputs on the routed lane netlist, and with 101 outputs on the routed top | four_state.py on route-5 |
-| Clock-switch check | 200 switches a lane | pass on the routed lane netlist, 8 of 8 lanes | clock_switch.py on route-5 |
-| Lane detailed route | no violations | 0 after 15 passes (28,893 after the first), 394,733 um of wire | route-5 |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC, LVS, routing, grid, IR drop, equivalence, crossings, bench and gate-level runs, mutants, coverage, sdc among them); slack, electrical and clocks open; rtl fails on a pairing that passed alone | route-5 sign-off |
-| Lane timing at sign-off, SS / FF | no negative slack | setup -23.6 ps at SS on 36 descriptor-input endpoints (f200) and -5.2 ps on 1 (f100); hold met in f200 and f100, -70.5 ps (SS) / -25.2 ps (FF) on 3 scan inputs in shift; the record outputs pass | route-5 sign-off |
-| Lane static IR drop | 1% of 3% | 0.34% (2.39 mV), 16.35 mW | route-5 sign-off |
-| Lane slew | 320 ps | 105 pins over at SS, worst 467.6 ps, 99 on one select net | route-5 sign-off |
-| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 58.8 ps on 10 of 1,878 registers; 66.1 ps on 3 of 14,988 pins (route-4: 45.8 ps, 119.9 ps on 91) | route-5 sign-off |
-| Top global route | no overflow | 222 in 177 gcells after the stage's two sessions | route-5 (176 in 137 in route-4) |
-| Top detailed route | no violations | 0 after 9 passes (14,558 after the first), 1,133,768 um of wire | route-5 |
-| Top sign-off, every check | SIGNOFF PASS | not complete: 20 checks pass (IR drop, power, placement, grid, macros, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners among them), and routing passes every item; slack and electrical open; levels open on the lane's failed report; DRC and LVS not run; clocks, sdc, constrained and exceptions had not reported when the session's runs ended | route-5 sign-off, four groups |
-| Top timing at sign-off, SS / FF | no negative slack | setup -33.7 ps at SS on 3 endpoints (a lane's hist_valid into the histogram), output setup -1.6 ps on one scan output; hold met in f200 and f100 (route-4: -21.2 ps on 489 endpoints); shift hold -7.3 ps at FF on 33 register-port crossings | route-5 sign-off |
-| Top routing check | clean | pass: 0 shorts and 0 opens of 51,553 nets (50 rail shorts in route-4) | route-5 sign-off |
-| Top static IR drop, lane + top | 2%, sum 3% | top 1.529% (10.7 mV), lane 0.341%, sum 1.870% (ir_split.py); 268.7 mW with the eight lanes at 16.35 mW each and the macros' typical-only views, an estimate | route-5 sign-off |
-| Flat timing across the hierarchy, f200, SS / FF | no negative slack | SS: setup -112.1 ps on 1,304 LCLK_F endpoints (descriptor inputs into the lanes' capture registers) and -48.4 ps on 15 CCLK endpoints (hist_valid, record outputs); hold met / FF: setup and hold met (hold +0.1 ps on CCLK); f100 and shift not run | flat_timing.py on the route-5 sign-off runs |
-| Top slew | 320 ps | 81 pins over at SS, 9 at TT and FF, worst 555.5 ps (5.20 ns in route-4) | route-5 sign-off |
-
-The route-5 figures come from [runs/route-5.rst](runs/route-5.rst), and the earlier runs' from their records
-listed in [runs/runs.rst](runs/runs.rst).
+The route-6 figures come from [runs/route-6.rst](runs/route-6.rst), route-5's from
+[runs/route-5.rst](runs/route-5.rst), and the earlier runs' from their records listed in
+[runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
 
@@ -77,17 +45,14 @@ utilization, SLVT share and IR split), each seen to fail on its kept bad case.
 
 Open, each with its figure in signoff/pending:
 
-- The lane's sign-off misses of route-5: setup by 23.6 ps on 36 descriptor-input endpoints and by 5.2 ps on
-  one register in f100; hold by 70.5 ps at SS on three scan inputs in shift; 105 pins over the slew limit,
-  99 of them on the table pipeline's read-source select; CCLK port-register skew of 58.8 ps on 10 registers
-  and 66.1 ps of clock slew at TT on 3 pins. The port misses come from the reference register that the SDC's
-  `at_mean_arrival` picks at sign-off, which the flow's repair, on estimated arrivals, did not foresee
-  (route-5). The select net and the shift ports have fixes committed after route-5 (b8e777c: a copy of the
-  select for each quarter of the entry; 7ec7075: shift ports held against the earliest and latest SCLK
-  register), which no routed layout has yet; the descriptor inputs and the port skew have none.
-- The lane's rtl check failed in the full run on 7,917 registers through registers that it did not pair, and
-  passed 6 of 6 items alone on the same netlist, so its result does not repeat from run to run. The top's
-  levels check stays open while the lane's run says FAIL.
+- The lane's sign-off misses of route-6: setup by 17.4 ps at SS on 15 endpoints of the histogram bin counters
+  (global route had read +10.5 ps there: the lane repairs at a 10 ps margin, the top now at 40); hold by
+  2.4 ps at FF on 2 endpoints in f200 and f100; in shift, hold by up to 23.0 ps on 2 to 4 scan inputs and
+  output hold by up to 10.1 ps on up to 57 table and record outputs, the latter from the raised slot gates,
+  which launch earlier against the SCLK reference register; 3 pins over the slew limit; 2 clock pins at
+  68.2 ps of slew at TT. The descriptor inputs, the port-register skew and the select net of route-5 pass.
+- The rtl check passed every item in route-6's full lane run, after failing in route-5's full run on
+  registers that it did not pair and passing alone; that difference is not explained.
 - The top routes clean and has its GDS (route-5). Its function, logic and netlist checks pass (bench,
   gatesim, equivalence, rtl, crossings, structure, coverage, mutants, goals, record), as do placement, grid,
   macros, power, IR drop and the routing check (whose 50 rail shorts of route-4 are gone with the rows cut
@@ -111,8 +76,10 @@ Open, each with its figure in signoff/pending:
   with hold repair at a 25 ps margin. The locked planned sizes (52,000 a lane and 28,000 at the top) are twice
   the requirement's estimates, and the locked LCLK_S period (1.551516 ns) differs from the requirement's
   (1.551515 ns) in the last digit; both stand as the specification's until the limits are corrected.
-- Shift mode times the crossings between the core and lane clocks as ordinary SCLK paths, which takes about
-  4,300 hold buffers in each lane.
+- Shift mode times the crossings between the core and lane clocks as ordinary SCLK paths. The 4,300 shift hold
+  buffers a lane of route-5 were on the descriptor inputs, which shift now holds; route-6's lane took 125.
+- The top repairs hold at a 25 ps margin, which puts a buffer on nearly every scan hop there (8,006 hold
+  buffers after the tree in route-6, with the chains restitched by leaf).
 - The lanes' views carry no SCLK arcs, so the top's shift mode does not time the lanes' lane-clock chains
   through the lane.
 - The ECO stage times the routed wires and reroutes only the nets it changes, but a round with hundreds of
