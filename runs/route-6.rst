@@ -143,3 +143,35 @@ for a report that the top's levels check can read.
 The clock-switch check passed 8 of 8 lanes of 200 switches on the final netlist (shortest phase 493 ps,
 slowest switch 4.59 LCLK_S cycles, descriptor counts matching), as did the four-state check and the scan
 shift simulation above.
+
+Top
+---
+
+The top was taken from its synthesis against this lane's views at 10 threads (``make top -o
+build/rtm_lane/4_1_cts.odb``), with the flow of commit eaee946. Placement read -43.1 ps on CCLK at SS on
+6 endpoints. The tree stage restitched the chains (3,384 hops between clock leaves before, 717 after, 50
+buffers on scan hops removed) and split the register clock's last buffers (three nets, 19, 10 and 9
+registers over 30 to 120 um). Hold repair after the tree added 8,006 buffers in ``f200`` (8,435 in route-5:
+at the top's 25 ps margin nearly every scan hop takes one, whichever leaf clocks it), 881 in ``shift`` and 20
+in ``f100``.
+
+Global route's first session repaired 256 slew misses (412 buffers) with the held inputs' cases lifted,
+setup at a 40 ps margin (36 endpoints, 9 left), hold (896 buffers) and slew again (33 nets); the second
+session, in shift, repaired hold before and after its full route (20 and 86 buffers) and slew after each.
+Overflow rose to 366 in 280 gcells after the first session and 429 in 351 after the second (222 in 177 in
+route-5). Timing at the first session's estimate::
+
+    scene      CCLK     LCLK_F    RCLK      max_delay
+    f200_ss  -108.2     -31.2    +4849.7      +89.3
+    f200_ff   +99.0    +116.1    +5072.9     +186.7
+    shift     hold +33.0 ps at SS and +25.2 ps at FF after the second session
+
+The misses are lane scan outputs in ``f200`` (3 on CCLK, worst ``scan_out[1]`` from lane 0, and 1 on LCLK_F),
+whose nominal 100 ps budget meets about 600 ps of top wiring from the lane's pin to the port, with a wire of
+44.7 fF before the port buffer; in route-5 the worst scan output missed by 1.6 ps at sign-off. A trial of this
+flow on route-5's lane views (commit 76f20c4, before the restitch and the held descriptors) had read +7.0 ps
+on CCLK there, with the export handshake's ready input as its worst path.
+
+Detailed route had reached its 55th pass with 28 violations left, from 15,192 after the first, when this
+record was written; the route-repair session, which routes the nets of any violation that is left again,
+the final stage and the top's sign-off belong to the next record.
