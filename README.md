@@ -29,6 +29,41 @@ where its route-6 figures are missing below, its layout or sign-off had not fini
 written, and route-5's figures stand with their run named. Figures that rest on the macros' typical-only
 views, at the top, are estimates.
 
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e668208 |
+| Bench runs on the RTL | all pass | lane 18 of 18, top 19 of 19 | signoff lock,design,bench, CI of e668208 |
+| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, CI of e668208 |
+| Mutants, all modules / control | 85% of 30 / 70% of 20 | top 26 of 30 / 20 of 20; lane 28 of 30 / 16 of 20 | signoff mutants, CI of e668208 |
+| Lane cells | about 26,000 | 41,358 at synthesis, 45,646 routed (2,494 hold buffers) besides 1,863 taps | route-6 |
+| Top logic cells | about 14,000 | 16,266 at synthesis, 37,965 routed (9,984 hold buffers) besides 9,399 taps | route-5 |
+| Lane utilization | 58% | 62.2% routed | route-6 (utilization.py) |
+| Top utilization at the 5:1 aspect | 52% | 48.7% of the routed top's cells and macros in the die of 1058.4 x 211.7 um that the lane band and the port strip set (utilization.py fails on it); 46.7% at synthesis | route-5 |
+| Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
+| Lane timing at global route, SS / FF | no negative slack | CCLK +10.5, LCLK_F +59.9, LCLK_S +558.0 / CCLK +201.6 ps; shift hold +26.1 / +6.1 ps | route-6 |
+| Top timing at global route, SS / FF | no negative slack | CCLK -15.4 (exp_tready, 2 endpoints), LCLK_F +21.0 / CCLK +182.8, LCLK_F +37.9 ps; shift hold at FF -30.5 ps on 33 register-port outputs after the second session's full route | route-5 (global-route parasitics) |
+| CCLK insertion at SS | 595 ps | 598.8 ps at the top's registers, lanes' registers 586 to 596 ps (tree stage, placement parasitics) | route-2 |
+| CCLK skew at SS, registers of both levels / with macros | 100 ps | 46 / 89 ps (tree stage, placement parasitics) | route-2 |
+| Clock skew and insertion on a routed layout | 100 ps, 80 ps, 714 ps | not measured: clock_tree.py reads both levels' sign-off runs, and the top's clocks check had not reported | |
+| SLVT share | at most 28% | 3.7% of 495,221 cells (routed lane and top, eight lanes counted) | slvt_share.py on route-5 |
+| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990, restitched by clock leaf after the tree; the shift simulation, with the descriptors changing at random, passes 8 of 8 chains on the routed lane netlist (route-6) and 68 of 68 on route-5's routed top with its lanes | scan_shift.py on route-6 (lane), route-5 (top) |
+| Four-state check | no control output unknown after reset | pass with 8 outputs on the routed lane netlist (route-6), and with 101 outputs on route-5's routed top | four_state.py on route-6 (lane), route-5 (top) |
+| Clock-switch check | 200 switches a lane | pass on the routed lane netlist, 8 of 8 lanes | clock_switch.py on route-6 |
+| Lane detailed route | no violations | 0 after 6 passes (24,786 after the first), 369,191 um of wire | route-6 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC, LVS, routing, grid, IR drop, equivalence, crossings, bench and gate-level runs, mutants, coverage, sdc among them); slack, electrical and clocks open; rtl fails on a pairing that passed alone | route-5 sign-off |
+| Lane timing at sign-off, SS / FF | no negative slack | setup -17.4 ps at SS on 15 endpoints (u_bins counters), descriptor inputs met (route-5: -23.6 ps); hold -2.4 ps at FF on 2 endpoints in f200 and f100; in shift, hold -23.0 ps (SS) / -10.7 ps (FF) on 2 to 4 scan inputs and output hold -10.1 ps (SS) / -6.7 ps (FF) on up to 57 table and record outputs | route-6 sign-off |
+| Lane static IR drop | 1% of 3% | 0.34% (2.39 mV), 16.35 mW | route-5 sign-off |
+| Lane slew | 320 ps | 3 pins over at SS, worst 337.4 ps (route-5: 105, 99 on one select net) | route-6 sign-off |
+| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | port skew met at every corner (route-5: 58.8 ps on 10 registers); 68.2 ps on 2 of 14,988 clock pins | route-6 sign-off |
+| Top global route | no overflow | 222 in 177 gcells after the stage's two sessions | route-5 (176 in 137 in route-4) |
+| Top detailed route | no violations | 0 after 9 passes (14,558 after the first), 1,133,768 um of wire | route-5 |
+| Top sign-off, every check | SIGNOFF PASS | not complete: 20 checks pass (IR drop, power, placement, grid, macros, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners among them), and routing passes every item; slack and electrical open; levels open on the lane's failed report; DRC and LVS not run; clocks, sdc, constrained and exceptions had not reported when the session's runs ended | route-5 sign-off, four groups |
+| Top timing at sign-off, SS / FF | no negative slack | setup -33.7 ps at SS on 3 endpoints (a lane's hist_valid into the histogram), output setup -1.6 ps on one scan output; hold met in f200 and f100 (route-4: -21.2 ps on 489 endpoints); shift hold -7.3 ps at FF on 33 register-port crossings | route-5 sign-off |
+| Top routing check | clean | pass: 0 shorts and 0 opens of 51,553 nets (50 rail shorts in route-4) | route-5 sign-off |
+| Top static IR drop, lane + top | 2%, sum 3% | top 1.529% (10.7 mV), lane 0.341%, sum 1.870% (ir_split.py); 268.7 mW with the eight lanes at 16.35 mW each and the macros' typical-only views, an estimate | route-5 sign-off |
+| Flat timing across the hierarchy, f200, SS / FF | no negative slack | SS: setup -112.1 ps on 1,304 LCLK_F endpoints (descriptor inputs into the lanes' capture registers) and -48.4 ps on 15 CCLK endpoints (hist_valid, record outputs); hold met / FF: setup and hold met (hold +0.1 ps on CCLK); f100 and shift not run | flat_timing.py on the route-5 sign-off runs |
+| Top slew | 320 ps | 81 pins over at SS, 9 at TT and FF, worst 555.5 ps (5.20 ns in route-4) | route-5 sign-off |
+
 The route-6 figures come from [runs/route-6.rst](runs/route-6.rst), route-5's from
 [runs/route-5.rst](runs/route-5.rst), and the earlier runs' from their records listed in
 [runs/runs.rst](runs/runs.rst).
