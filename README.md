@@ -41,7 +41,7 @@ views, at the top, are estimates.
 | Top utilization at the 5:1 aspect | 52% | 48.7% of the routed top's cells and macros in the die of 1058.4 x 211.7 um that the lane band and the port strip set (utilization.py fails on it); 46.7% at synthesis | route-5 |
 | Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
 | Lane timing at global route, SS / FF | no negative slack | CCLK +10.5, LCLK_F +59.9, LCLK_S +558.0 / CCLK +201.6 ps; shift hold +26.1 / +6.1 ps | route-6 |
-| Top timing at global route, SS / FF | no negative slack | CCLK -15.4 (exp_tready, 2 endpoints), LCLK_F +21.0 / CCLK +182.8, LCLK_F +37.9 ps; shift hold at FF -30.5 ps on 33 register-port outputs after the second session's full route | route-5 (global-route parasitics) |
+| Top timing at global route, SS / FF | no negative slack | CCLK -108.2 (3 lane scan outputs, worst scan_out[1]), LCLK_F -31.2 (scan_out[3]) / CCLK +99.0, LCLK_F +116.1 ps; shift hold +33.0 / +25.2 ps after the second session | route-6 (global-route parasitics) |
 | CCLK insertion at SS | 595 ps | 598.8 ps at the top's registers, lanes' registers 586 to 596 ps (tree stage, placement parasitics) | route-2 |
 | CCLK skew at SS, registers of both levels / with macros | 100 ps | 46 / 89 ps (tree stage, placement parasitics) | route-2 |
 | Clock skew and insertion on a routed layout | 100 ps, 80 ps, 714 ps | not measured: clock_tree.py reads both levels' sign-off runs, and the top's clocks check had not reported | |
@@ -55,7 +55,7 @@ views, at the top, are estimates.
 | Lane static IR drop | 1% of 3% | 0.34% (2.39 mV), 16.35 mW | route-5 sign-off |
 | Lane slew | 320 ps | 3 pins over at SS, worst 337.4 ps (route-5: 105, 99 on one select net) | route-6 sign-off |
 | Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | port skew met at every corner (route-5: 58.8 ps on 10 registers); 68.2 ps on 2 of 14,988 clock pins | route-6 sign-off |
-| Top global route | no overflow | 222 in 177 gcells after the stage's two sessions | route-5 (176 in 137 in route-4) |
+| Top global route | no overflow | 429 in 351 gcells after the stage's two sessions (222 in 177 in route-5) | route-6 |
 | Top detailed route | no violations | 0 after 9 passes (14,558 after the first), 1,133,768 um of wire | route-5 |
 | Top sign-off, every check | SIGNOFF PASS | not complete: 20 checks pass (IR drop, power, placement, grid, macros, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners among them), and routing passes every item; slack and electrical open; levels open on the lane's failed report; DRC and LVS not run; clocks, sdc, constrained and exceptions had not reported when the session's runs ended | route-5 sign-off, four groups |
 | Top timing at sign-off, SS / FF | no negative slack | setup -33.7 ps at SS on 3 endpoints (a lane's hist_valid into the histogram), output setup -1.6 ps on one scan output; hold met in f200 and f100 (route-4: -21.2 ps on 489 endpoints); shift hold -7.3 ps at FF on 33 register-port crossings | route-5 sign-off |
