@@ -137,8 +137,12 @@ select net (99 pins over the slew limit) now pass. The misses::
 
 The record outputs' hold in shift is new: the slot gates now hang one level higher, so the slot registers
 launch earlier against the SCLK reference register. The rtl check, which had failed in route-5's full run on
-registers that it did not pair, passed all its items; its pending row is removed and the run is repeated
-for a report that the top's levels check can read.
+registers that it did not pair, passed all its items, so its pending row was removed and the complete run
+repeated on the same layout and netlist (``-j 3 --record``, beside the top's detailed route). In that second
+run every check read as in the first except rtl, whose register comparison failed: 8,027 of 14,964
+registers, all through 93 registers of the RTL without a partner (the table pipeline's ``r2_source`` copies
+among them) and 52 of the netlist (``u_fifo_0.rd_row[0]`` and others). One netlist has thus passed and failed
+the check; it stands in signoff/pending as a 'tool:' row.
 
 The clock-switch check passed 8 of 8 lanes of 200 switches on the final netlist (shortest phase 493 ps,
 slowest switch 4.59 LCLK_S cycles, descriptor counts matching), as did the four-state check and the scan
@@ -172,6 +176,11 @@ whose nominal 100 ps budget meets about 600 ps of top wiring from the lane's pin
 flow on route-5's lane views (commit 76f20c4, before the restitch and the held descriptors) had read +7.0 ps
 on CCLK there, with the export handshake's ready input as its worst path.
 
-Detailed route had reached its 55th pass with 28 violations left, from 15,192 after the first, when this
-record was written; the route-repair session, which routes the nets of any violation that is left again,
-the final stage and the top's sign-off belong to the next record.
+Detailed route took 2,778 s at 10 threads, 10.3 GB at its peak, and stopped at its pass limit with 28
+violations (15,192 after the first pass, 33 after the ninth; route-5 had ended clean after 9). The
+route-repair session routed the 14 nets named in them again (1,835 s) and left 18: 17 shorts and one spacing
+violation, all within 2 um of (536, 113) um, where the channel between lanes 3 and 4 meets the lanes' top
+edge, on the register chain's nets between the lanes (``lreg_*``) and two repair nets. The final stage ran
+(no antenna violation) and the GDS was streamed with the lanes' layouts; the route has 1,145,348 um of wire
+and 462,680 vias. The top is therefore not clean, and its sign-off was not run on route-6 in this record.
+The picture ``runs/sheriff_rtm_final.png`` is the final stage's own, scaled to 1,400 pixels.
