@@ -184,3 +184,9 @@ edge, on the register chain's nets between the lanes (``lreg_*``) and two repair
 (no antenna violation) and the GDS was streamed with the lanes' layouts; the route has 1,145,348 um of wire
 and 462,680 vias. The top is therefore not clean, and its sign-off was not run on route-6 in this record.
 The picture ``runs/sheriff_rtm_final.png`` is the final stage's own, scaled to 1,400 pixels.
+
+The top has 48,097 cells with 9,399 taps (38,698 besides them, 9,909 of them hold buffers), 5,182.2 um2, and
+48.8% utilization against 52% (``utilization.py`` fails on it, as on route-5). SLVT cells are 6.6% of the
+block's 403,866 cells with the eight lanes counted (``slvt_share.py``; 495,221 cells in route-5). On the
+final netlists, the scan shift simulation passed 68 of 68 chains with the descriptors at random, and the
+four-state check its 101 control outputs.
