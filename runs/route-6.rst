@@ -190,3 +190,9 @@ The top has 48,097 cells with 9,399 taps (38,698 besides them, 9,909 of them hol
 block's 403,866 cells with the eight lanes counted (``slvt_share.py``; 495,221 cells in route-5). On the
 final netlists, the scan shift simulation passed 68 of 68 chains with the descriptors at random, and the
 four-state check its 101 control outputs.
+
+After this record, the restitch procedures moved from the clock library to the scan library, where the
+serpentine order that they use already lived, and that order now takes its clock driver from the same
+procedure (no change in what they do: the restitch probe on route-5's tree-stage lane database read 12,515
+hops before and 1,367 after again). Since every stage reads the scan library, the next ``make`` rebuilds both
+levels from their floorplans.

@@ -475,8 +475,8 @@ def main():
         models = work / "cells.v"
         count = write_cell_models(netlists, MACRO_MODELS, models)
         top = "scan_shift_lane_tb" if args.level == "rtm_lane" else "scan_shift_top_tb"
-        sources = [models] + MACRO_MODELS + netlists + [ROOT / "tests/netlist" / f"{top}.sv",
-                                                              ROOT / "tests/netlist/descriptor_source.sv"]
+        benches = [ROOT / "tests/netlist" / f"{top}.sv", ROOT / "tests/netlist/descriptor_source.sv"]
+        sources = [models] + MACRO_MODELS + netlists + benches
         print(f"scan_shift: {args.level}, {len(chains)} chains, {cycles} shift cycles, {count} cell models, "
               f"{simulator}")
         sys.stdout.flush()

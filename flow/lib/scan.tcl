@@ -205,18 +205,25 @@ proc serpentine {insts band} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 }
 
+# the instance that drives a flop's clock pin: a clock gate before the tree is built, a leaf buffer after it
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return root
+}
+
 # Flops grouped by the cell that drives their clock (a clock gate or the root), the groups in a serpentine of
 # their centres and the flops of a group in a serpentine, so that a chain leaves a gated branch only once.
 proc serpentine_by_gate {insts band} {
   set groups [dict create]
   foreach inst $insts {
-    set driver root
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    dict lappend groups $driver $inst
+    dict lappend groups [clock_driver $inst] $inst
   }
   set keyed {}
   dict for {driver members} $groups {
@@ -310,6 +317,139 @@ proc stitch_chains {plan inputs outputs file {band 10.0} {by_gate 0}} {
   }
   close $out
   return $chain
+}
+
+# the scan flop whose scan input a net feeds, directly or through buffers that repair put on the net; the
+# buffers passed go into the list named by hops
+proc scan_successor {net hops} {
+  upvar $hops passed
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend passed $inst
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# the flops of a chain in shift order, from its first flop along the scan inputs that each QN net feeds;
+# the buffers on the hops go into the list named by hops
+proc chain_members {first last length {hops ""}} {
+  if {$hops ne ""} {
+    upvar $hops passed
+  }
+  set passed {}
+  set block [ord::get_db_block]
+  set inst [$block findInst $first]
+  if {$inst eq "NULL"} {
+    error "flow: no flop $first"
+  }
+  set members [list $inst]
+  while {[$inst getName] ne $last} {
+    set next ""
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+      set next [scan_successor $net passed]
+    }
+    if {$next eq "" || [llength $members] >= $length} {
+      error "flow: the chain from $first breaks after [llength $members] flops at [$inst getName]"
+    }
+    set inst $next
+    lappend members $inst
+  }
+  if {[llength $members] != $length} {
+    error "flow: the chain from $first has [llength $members] flops, not $length"
+  }
+  return $members
+}
+
+# buffers of a list whose outputs drive nothing any more, removed until none is left
+proc remove_idle_buffers {buffers} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set kept {}
+    foreach inst $buffers {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+        set again 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set buffers $kept
+  }
+  return $removed
+}
+
+proc leaf_changes {members} {
+  set changes 0
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    if {[clock_driver [lindex $members $i]] ne [clock_driver [lindex $members [expr {$i - 1}]]]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Scan order after the tree. Chains are stitched by location before the tree exists, so most
+# hops join flops on different clock leaves, whose skew the fast corner's hold check then asks buffers for:
+# in route-6's first attempt 3,001 of the lane's 3,617 endpoints under the hold margin after the tree were
+# scan inputs. Once the tree is built, each chain keeps its flops, its first and its last, and the flops
+# between take the order of serpentine_by_gate: by the leaf buffer that clocks them, leaves in a serpentine
+# of their centres. On route-5's lane tree this cut the hops between leaves from 12,515 to 1,367 and the scan
+# inputs under the hold margin at FF from 2,568 to 115.
+proc restitch_by_leaf {file band report} {
+  set in [open $file]
+  gets $in
+  set out [open $report w]
+  puts $out [format "%-6s %8s %14s %14s %8s" chain length "leaf changes" "after" "buffers removed"]
+  set before_all 0
+  set after_all 0
+  while {[gets $in line] >= 0} {
+    # words as written, since the names keep the database's escapes
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] != 5} {
+      continue
+    }
+    lassign $words chain domain length first last
+    set members [chain_members $first $last $length hops]
+    set before [leaf_changes $members]
+    set order [list [lindex $members 0] {*}[serpentine_by_gate [lrange $members 1 end-1] $band] [lindex $members end]]
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set si [[lindex $order $i] findITerm SI]
+      $si disconnect
+      $si connect [output_net [[lindex $order [expr {$i - 1}]] findITerm QN]]
+    }
+    set idle [remove_idle_buffers [lsort -unique $hops]]
+    set after [leaf_changes [chain_members [[lindex $order 0] getName] [[lindex $order end] getName] $length]]
+    puts $out [format "%-6s %8d %14d %14d %8d" $chain $length $before $after $idle]
+    incr before_all $before
+    incr after_all $after
+  }
+  close $in
+  puts $out "leaf changes in all chains: $before_all before, $after_all after"
+  close $out
+  puts "flow: scan hops between clock leaves, $before_all before and $after_all after restitching"
 }
 
 proc read_chain_plan {file} {
