@@ -34,7 +34,14 @@ if {$mode eq "shift"} {
   # shift: the test mux passes SCLK to the lane clock
   set_case_analysis 1 [get_ports test_mode]
   # shift: every scan flop takes its scan input, and clock gates are open
-  set_case_analysis 1 [get_ports scan_en]
+  if {[info exists ::scan_enable_at_flops] && $::scan_enable_at_flops} {
+    # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the flow's own sessions would
+    # leave every register behind a gate unclocked, and their mean clock arrivals would differ from sign-off's.
+    # The flow holds the scan flops' enables instead and leaves the gates' enables free.
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  } else {
+    set_case_analysis 1 [get_ports scan_en]
+  }
   # The MAC clocks are held low while the chains shift, because the glitch-free mux that they feed is not scanned
   # and the test mux has deselected it.
   set_case_analysis 0 [get_ports {lclk_f lclk_s}]

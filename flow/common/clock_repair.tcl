@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 read_corners $repair_corners $corner_extra_libs
 load_stage $::env(FLOW_FROM)
 set scenes [define_mode_corners $sdc $mode $repair_corners]
-hold_shift_ports $shift_port_hold_margin
 set_parasitics_model
 set_layers $min_layer $max_layer
 apply_dont_use

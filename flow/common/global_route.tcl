@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_corners $repair_corners $corner_extra_libs
 load_stage [flow_env FLOW_FROM 4_cts]
 set scenes [define_mode_corners $sdc $mode $repair_corners]
-hold_shift_ports $shift_port_hold_margin
 # Extraction reads the lane's chain outputs slower than the routed estimate does: in route-4 the record
 # outputs stood at -8.2 ps here and at -42.9 ps at sign-off, through a select net strung along the output
 # edge. Repair here holds them to the lane SDC's chain budget less 35 ps; the margin is the flow's own and is

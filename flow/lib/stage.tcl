@@ -101,6 +101,9 @@ proc read_corners {corners {extra_libs {}}} {
 # the arrivals would mix their clocks.
 proc define_mode_corners {sdc mode corners} {
   global corner_libs
+  # In shift the SDC then holds the scan flops' enables rather than scan_en, so that the registers behind clock
+  # gates keep their clock here (see the SDC's shift mode).
+  set ::scan_enable_at_flops 1
   set_mode $mode
   set scenes {}
   foreach corner $corners {
@@ -140,45 +143,6 @@ proc read_constraints {sdc mode {sta_mode ""}} {
   if {[llength $warnings] > 0} {
     error "flow: $sdc ($mode) has [llength $warnings] warnings, first: [lindex $warnings 0]"
   }
-}
-
-# Sign-off counts the scan ports in shift, and the top's register port, from the SCLK register nearest the
-# mean arrival at every corner. The registers' arrivals gather in two groups, on the cclk branch and behind
-# the test mux, so that register can sit in either: in route-4 the lane's reference sat at 151 ps against
-# 201 ps at the scan inputs' captures, and in route-5 at 268 ps against 381 ps, where a 60 ps margin on the
-# flow's own reference left -70.5 ps at SS. Repair in shift therefore also holds the inputs against the SCLK
-# register that the helper measures earliest, and the outputs against the latest, a margin beyond their
-# written minimum. The delays are added beside the written ones, which stay, since a delay with a reference
-# pin must not be replaced; they are the flow's own and never reach a written SDC.
-proc hold_shift_ports {margin} {
-  if {$::mode ne "shift"} {
-    return
-  }
-  lassign [::clock_arrival::measure SCLK] name pins means
-  set early ""
-  set late ""
-  dict for {pin corners} $pins {
-    set times [dict values $corners]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    if {$early eq "" || $low < $early_time} {
-      set early $pin
-      set early_time $low
-    }
-    if {$late eq "" || $high > $late_time} {
-      set late $pin
-      set late_time $high
-    }
-  }
-  if {$early eq ""} {
-    error "flow: no register measured on SCLK"
-  }
-  set inputs [get_ports -quiet scan_in*]
-  set outputs [get_ports -quiet {scan_out* reg_ack reg_rdata*}]
-  set_input_delay -add_delay -clock SCLK -reference_pin $early -min [expr {-$margin}] $inputs
-  set_output_delay -add_delay -clock SCLK -reference_pin $late -min [expr {-$margin}] $outputs
-  puts [format "flow: shift ports held against %s (%.1f ps) and %s (%.1f ps)" [get_full_name $early] \
-          [sta::time_sta_ui $early_time] [get_full_name $late] [sta::time_sta_ui $late_time]]
 }
 
 # a scene for each mode at one corner

@@ -19,11 +19,11 @@ set scan_exclude {u_clk_mux.* u_*_rst*_sync.*}
 set all_modes {f200 f100 shift}
 set repair_corners {ss ff}
 set corner_extra_libs {}
-set setup_margin 10
-# sign-off read hold at FF up to 4.3 ps worse than the routed estimate here
-set hold_margin 6
-# shift ports, beyond their written minimum against the earliest or latest SCLK register (hold_shift_ports),
-# for the gap between the routed estimate and extraction
-set shift_port_hold_margin 20
-set slew_margin 15
+# Route-6's global route read +10.5 ps on CCLK at SS and sign-off -17.4 ps, through buffers of 66 and 50 loads
+# in the histogram bins, so repair aims 40 ps above the clock, as at the top.
+set setup_margin 40
+# sign-off read hold at FF up to 8.4 ps worse than the routed estimate here (route-6)
+set hold_margin 10
+# route-6's sign-off read 3 pins up to 337.4 ps at SS against 320 after a 15% margin
+set slew_margin 20
 set route_adjustment 0.25

@@ -42,9 +42,6 @@ set setup_margin 40
 # Sign-off read hold at FF in f200 up to 23.5 ps worse than the global-route estimate here (route-4: +2.3 ps
 # there, -21.2 ps at sign-off on 489 endpoints, between clock branches 112 ps apart), so repair aims above that.
 set hold_margin 25
-# shift ports, beyond their written minimum against the earliest or latest SCLK register (hold_shift_ports),
-# for the gap between the routed estimate and extraction
-set shift_port_hold_margin 20
 # route-5's sign-off read 81 pins over the 320 ps slew limit at SS, most of them within a quarter of it on long
 # nets that repair had left at its limit, so repair aims 15% below it, as in the lane
 set slew_margin 15
