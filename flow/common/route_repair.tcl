@@ -17,12 +17,17 @@ close $in
 puts "flow: $left router violations in $report"
 
 # A violation that stands through the router's last passes is its own search stuck on one path. The nets
-# that the report names lose their wires, and a new session routes them afresh around the others.
+# that the report names lose their wires, and a new session routes them afresh around the others. In route-6's
+# top, 18 shorts at one lane's pins stood again after their 14 nets alone were routed again, so every net
+# whose guides pass within a few microns of a violation loses its wires as well and can make room.
+set reach 3.0
 if {$left > 0} {
-  set nets [report_nets $block $report]
-  if {[llength $nets] == 0} {
+  set named [report_nets $block $report]
+  if {[llength $named] == 0} {
     error "flow: $left router violations, and $report names no signal net"
   }
+  set nets [lsort -unique [concat $named [nets_near $block [report_boxes $report] $reach]]]
+  puts "flow: [llength $named] nets named, [llength $nets] within $reach um"
   foreach net $nets {
     puts "flow: routing [$net getName] again"
     if {[$net getWire] ne "NULL"} {
