@@ -208,7 +208,7 @@ top: top-final
 # constraints of each mode as the final layout resolves them
 HANDOFF := build/handoff/sheriff_rtm
 TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE)/6_final.spef $(LANE_VIEWS) \
-	flow/sheriff_rtm/abstract.tcl $(TOP_SDC) $(TOP_FLOW)
+	$(call src,flow/sheriff_rtm/abstract.tcl $(TOP_SDC) $(TOP_FLOW))
 
 $(HANDOFF)/sheriff_rtm.lef $(HANDOFF)/sheriff_rtm_slow.lib &: $(TOP_VIEW_INPUTS)
 	@FLOW_CORNER=ss $(call stage,flow/sheriff_rtm/abstract.tcl,$(TOP)/abstract_slow.log)

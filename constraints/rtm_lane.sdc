@@ -91,10 +91,16 @@ set_input_delay {*}$outside -max $desc_budget $desc_ports
 set_input_delay {*}$outside -min [by_mode 40.0 40.0 0.0] $desc_ports
 
 # table macros
+# In shift the top captures the core side's outputs on its core clock tree, which is balanced with the lane's
+# core-clock insertion, but the reference register sits at the lane's mean SCLK arrival, which the lane-clock
+# registers behind the test mux pull late: at FF in route-6's sign-off it sat 54.8 ps after the core clock's
+# mean (172.7 against 117.9 ps). The core side's outputs therefore count 50 ps of the outside's delay as their
+# minimum in shift.
+set core_output_min [by_mode 0.0 0.0 50.0]
 set outside [at_mean_arrival $core_clock]
 set table_outputs [get_ports {tbl_addr_* tbl_ce_* tbl_we_* tbl_wdata*}]
 set_output_delay {*}$outside -max [by_mode 355.6 355.6 4000.0] $table_outputs
-set_output_delay {*}$outside -min 0.0 $table_outputs
+set_output_delay {*}$outside -min $core_output_min $table_outputs
 set table_inputs [get_ports {tbl_rdata_*}]
 set_input_delay {*}$outside -max [by_mode 355.6 355.6 4000.0] $table_inputs
 set_input_delay {*}$outside -min 0.0 $table_inputs
@@ -106,7 +112,7 @@ set_input_delay {*}$outside -max $chain_budget $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
 set chain_outputs [get_ports {rec_valid rec_data* hist_valid hist_bin* hist_count* lreg_out_* lreg_rsp_out_*}]
 set_output_delay {*}$outside -max $chain_budget $chain_outputs
-set_output_delay {*}$outside -min 0.0 $chain_outputs
+set_output_delay {*}$outside -min $core_output_min $chain_outputs
 
 # scan
 if {$mode eq "shift"} {

@@ -846,6 +846,13 @@ at the lane's registers, which the lane's view stage writes for each corner (LCL
 at FF in route-1). Counted from the pin alone, the 40 ps minimum would ask each of the 4,128 inputs for the
 lane's whole insertion as hold delay. Outside shift, the lanes' lane-clock scan outputs are counted the same way.
 
+In ``shift`` every port has 4 ns on SCLK both ways, with a minimum of 0, except the lane's core-side outputs
+(``tbl_*``, ``rec_*``, ``hist_*``, ``lreg_*``), whose minimum is 50 ps. The top captures them on its core clock tree,
+which is balanced with the lane's core-clock insertion, whereas the reference register sits at the lane's mean
+SCLK arrival, which the lane-clock registers behind the test mux pull late. In route-6's sign-off at FF it sat
+54.8 ps after the core clock's mean (172.7 against 117.9 ps). The top's own shift timing checks these paths
+with the lanes' views.
+
 The register chain between two lanes has no top register, so the halves of both lanes meet with nothing left for
 the wire between them. This is recorded in the design review.
 

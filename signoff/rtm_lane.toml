@@ -24,10 +24,17 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.3
 
+# In shift the core side's outputs count 50 ps of the top's delay as their minimum (see the SDC), and the
+# scan outputs none.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+output_ns = [0.05, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
