@@ -121,6 +121,47 @@ for {set k 0} {$k < 8} {incr k} {
   lappend branches [list table$k clock_table$k table]
 }
 
+# lane clock trunks
+# LCLK_F and LCLK_S reach only the lanes' clock muxes, and each is built as the CCLK trunk is, a balanced
+# binary tree along the channel, so that every lane's pin sees the same wire and cells. Left to the tree
+# builder in route-6, the lanes' LCLK_F insertion spread from 799.7 to 931.2 ps at SS (lanes 2 and 5 first,
+# 0 and 7 last), and flat timing missed the descriptor inputs' hold by up to 70.2 ps at the far lanes.
+foreach {name offset} {lclk_f -2.5 lclk_s -4.0} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![string match g_lane* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] ne $name} {
+      error "flow: $name drives [[$iterm getInst] getName], not only the lanes' pins"
+    }
+    regexp {g_lane\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> lane
+    dict set pins $lane $iterm
+    $iterm disconnect
+  }
+  if {[dict size $pins] != 8} {
+    error "flow: $name reaches [dict size $pins] lanes"
+  }
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / (2 * $::dbu_per_micron)}]
+  set y [expr {$channel_y + $offset}]
+  set root [clock_buffer ${name}_root $trunk $port_x [expr {$core_y + 0.54}] $net]
+  set sides {}
+  foreach side {0 1} {
+    set node [clock_buffer ${name}_center$side $trunk [expr {$center_x + 0.6 * $side - 0.3}] $y $root]
+    lappend sides [clock_buffer ${name}_side$side $trunk [lindex $side_x $side] $y $node]
+  }
+  set halves {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {[lindex $half_x [expr {$pair / 2}]] + ($pair % 2 ? 0.3 : -0.3)}]
+    lappend halves [clock_buffer ${name}_half$pair $trunk $x $y [lindex $sides [expr {$pair / 2}]]]
+  }
+  for {set k 0} {$k < 8} {incr k} {
+    set pair [expr {$k / 2}]
+    set x [expr {[lindex $pair_x $pair] + ($k % 2 ? 18.6 : -18.6)}]
+    [dict get $pins $k] connect [clock_buffer ${name}_lane$k $trunk $x $y [lindex $halves $pair]]
+  }
+}
+
 # export stage and histogram macro
 # They sit at the north middle, so they hang on a spur from the nearer side node to the column west of
 # the histogram macro. The spur is about one segment long, so that their branches keep the trunk's mix of
@@ -218,13 +259,11 @@ dict for {group members} $groups {
 }
 
 # register trees
-# With -clk_nets the tree builder leaves the trunk alone and builds only the listed nets, so the gated nets,
-# the lane clocks and the register port's clock are listed too. Its double-spacing rule on the root nets is
+# With -clk_nets the tree builder leaves the trunks alone and builds only the listed nets, so the gated nets
+# and the register port's clock are listed too. Its double-spacing rule on the root nets is
 # left off: with overflow left, the global router drops such a rule one net at a time and runs all its extra
 # passes again after each.
-foreach name {lclk_f lclk_s reg_clk} {
-  lappend tree_nets $name
-}
+lappend tree_nets reg_clk
 clock_tree_synthesis -root_buf [kit_cell BUFx12] -buf_list [lmap size {4 8 12} {kit_cell BUFx$size}] \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -distance_between_buffers 100 -apply_ndr none -clk_nets [join $tree_nets " "]
