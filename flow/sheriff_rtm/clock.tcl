@@ -122,29 +122,86 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # lane clock trunks
-# LCLK_F and LCLK_S reach only the lanes' clock muxes, and each is built as the CCLK trunk is, a balanced
-# binary tree along the channel, so that every lane's pin sees the same wire and cells. Left to the tree
-# builder in route-6, the lanes' LCLK_F insertion spread from 799.7 to 931.2 ps at SS (lanes 2 and 5 first,
-# 0 and 7 last), and flat timing missed the descriptor inputs' hold by up to 70.2 ps at the far lanes.
-foreach {name offset} {lclk_f -2.5 lclk_s -4.0} {
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![string match g_lane* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] ne $name} {
-      error "flow: $name drives [[$iterm getInst] getName], not only the lanes' pins"
+# LCLK_F, LCLK_S and the scan clock reach the lanes' clock muxes, and each is built as the CCLK trunk is, a
+# balanced binary tree along the channel, so that every lane's pin sees the same wire and cells. Left to the
+# tree builder in route-6, the lanes' LCLK_F insertion spread from 799.7 to 931.2 ps at SS (lanes 2 and 5
+# first, 0 and 7 last), and flat timing missed the descriptor inputs' hold by up to 70.2 ps at the far lanes.
+# The scan clock had only repair's buffers, and in shift the lanes' sclk pins saw it from 259.8 to 687.9 ps at
+# SS, against 569.0 to 585.4 ps at their cclk pins, which the CCLK trunk feeds through the root mux; flat
+# timing then missed hold in shift by 185.6 ps inside the lanes.
+# Each lane pin is traced back through buffers to the net that feeds them all, where other loads, such as the
+# root muxes on sclk, stay; the buffers left without a load are removed.
+proc trace_to_source {iterm} {
+  set net [$iterm getNet]
+  set buffers {}
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
     }
-    regexp {g_lane\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> lane
-    dict set pins $lane $iterm
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list $net $buffers]
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set trunk_buffers_removed 0
+foreach {name offset} {lclk_f -2.5 lclk_s -4.0 sclk -5.5} {
+  set pins {}
+  set sources {}
+  set buffers {}
+  for {set k 0} {$k < 8} {incr k} {
+    set iterm [[$block findInst [lane_name $k u_lane]] findITerm $name]
+    lassign [trace_to_source $iterm] source found
+    lappend sources [$source getName]
+    lappend buffers {*}$found
+    dict set pins $k $iterm
+  }
+  set sources [lsort -unique $sources]
+  if {[llength $sources] != 1} {
+    error "flow: the lanes' $name pins trace back to [llength $sources] nets: $sources"
+  }
+  set net [$block findNet [lindex $sources 0]]
+  dict for {k iterm} $pins {
     $iterm disconnect
   }
-  if {[dict size $pins] != 8} {
-    error "flow: $name reaches [dict size $pins] lanes"
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach buffer [lsort -unique $buffers] {
+      if {[info exists removed($buffer)]} {
+        continue
+      }
+      set out [[$buffer findITerm Y] getNet]
+      set loads 0
+      if {$out ne "NULL"} {
+        foreach other [$out getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$out getBTerms]]
+      }
+      if {$loads == 0} {
+        set removed($buffer) 1
+        odb::dbInst_destroy $buffer
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        incr trunk_buffers_removed
+        set changed 1
+      }
+    }
   }
+  set port [$block findBTerm $name]
   set box [$port getBBox]
   set port_x [expr {([$box xMin] + [$box xMax]) / (2 * $::dbu_per_micron)}]
   set y [expr {$channel_y + $offset}]
-  set root [clock_buffer ${name}_root $trunk $port_x [expr {$core_y + 0.54}] $net]
+  set root [clock_buffer ${name}_root $trunk $port_x [expr {$core_y + 0.81}] $net]
   set sides {}
   foreach side {0 1} {
     set node [clock_buffer ${name}_center$side $trunk [expr {$center_x + 0.6 * $side - 0.3}] $y $root]
@@ -161,6 +218,7 @@ foreach {name offset} {lclk_f -2.5 lclk_s -4.0} {
     [dict get $pins $k] connect [clock_buffer ${name}_lane$k $trunk $x $y [lindex $halves $pair]]
   }
 }
+puts "flow: lane clock trunks built, $trunk_buffers_removed buffers without a load removed"
 
 # export stage and histogram macro
 # They sit at the north middle, so they hang on a spur from the nearer side node to the column west of
@@ -408,6 +466,39 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 close $report
+
+# scan clock delay
+# In shift the lanes' cclk pins receive SCLK through the root mux's second input and the CCLK trunk with its
+# branch delays, and a lane is timed alone with its sclk and cclk pins on one edge, so the scan clock's trunk
+# is delayed at its root until the lanes' sclk pins are within a step of their cclk pins at this corner. The
+# session's SDC is the f200 one, without a scan clock, so one is made for the measure, and the CCLK arrival at
+# the lane pins is moved by the difference between the root mux's two inputs.
+create_clock -name flow_scan -period 10000.0 [get_ports sclk]
+set_propagated_clock [get_clocks flow_scan]
+set lane_pins {}
+foreach name {cclk sclk} {
+  dict set lane_pins $name [lmap k {0 1 2 3 4 5 6 7} {string cat "g_lane\[$k\].u_lane/" $name}]
+}
+set scan_delays 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set core [expr {[mean_arrival [dict get $lane_pins cclk]] + [mean_arrival u_cclk_root.u_cell/B1] -
+                  [mean_arrival u_cclk_root.u_cell/A1]}]
+  set scan [mean_arrival [dict get $lane_pins sclk]]
+  set count 0
+  if {$core - $scan > 0.6 * $step} {
+    set count [expr {max(1, int(0.7 * ($core - $scan) / $step))}]
+  }
+  puts [format "flow: lanes' cclk pins at %.1f ps in shift, sclk pins at %.1f ps, %d delay buffers" $core $scan $count]
+  if {$count == 0} {
+    break
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    delay_pin [$block findInst sclk_root] A [kit_cell BUFx2] clock_scan_delay_[incr scan_delays]
+  }
+}
+delete_clock [get_clocks flow_scan]
+
 restitch_by_leaf $build_dir/scan_chains.txt 10.0 $build_dir/scan_restitched.txt
 
 detailed_placement
