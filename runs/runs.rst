@@ -154,6 +154,26 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 0 (14,558 after pass 0)
      - 5,021 (with taps)
 
+   * - route-6
+     - rtm_lane
+     - detailed route, fill, GDS, views, complete sign-off (twice)
+     - sign-off: -17.4 (15 u_bins endpoints); global route CCLK +10.5, LCLK_F +59.9
+     - 0 (global route)
+     - 2,494 buffers; -2.4 at FF, shift -23.0 at SS at sign-off
+     - 0
+     - 0 (24,786 after pass 0)
+     - 8,856 (with taps)
+
+   * - route-6
+     - sheriff_rtm
+     - detailed route, fill, GDS, sign-off in groups without DRC and LVS
+     - sign-off: -18.3 (scan_out[1]), -5.6 (exp_tready); global route CCLK -108.2
+     - -168.3 (global route)
+     - 9,909 buffers; -4.7 at FF at sign-off
+     - 429 in 351 gcells
+     - 18 (15,192 after pass 0)
+     - 5,182 (with taps)
+
 Records
 -------
 
