@@ -100,3 +100,89 @@ Fixes
   571.6 to 588.0 ps at the cclk pins.
 - Route repair (aeeea93): the nets whose guides pass within 3 um of a violation are routed again with the
   nets that it names; on route-6's top that takes 393 nets beside the 10 named.
+
+Lane
+----
+
+The lane was rebuilt from its floorplan (``make lane``, 8 threads, commits up to 505dd4d; synthesis unchanged,
+41,358 cells). A first attempt from commit a016df8 was stopped in its global route, as told above. Placement
+reached +41.6 ps on CCLK and +142.1 ps on LCLK_F at SS. Hold repair after the tree added 2,822 buffers in
+``f200`` (2,307 in route-6, at a 6 ps margin), 108 in ``shift`` and 4 in ``f100``. Global route's first
+session repaired 29 slew nets, resized 54 cells for setup at the 40 ps margin and added 118 hold buffers; the
+second, in shift, 5 more. Global route ended with no overflow, at this estimate::
+
+    scene      CCLK     LCLK_F    LCLK_S    max_delay
+    f200_ss   +40.7     +76.4     +557.9     +160.3
+    f200_ff  +208.8    +274.7     +652.6     +416.8
+    shift     hold +17.4 ps at SS and +10.0 ps at FF after the second session
+
+Detailed route took 4,202 s at 8 threads (2,634 s at 10 in route-6), 20.0 GB at its peak, and ended clean after
+8 passes::
+
+    pass          0      1      2    3   4  5  6  7
+    violations  26,165  3,878  2,822  124  5  1  1  0
+
+The lane has 48,097 cells with 1,863 taps (46,234 besides them), 8,900.0 um2 and 62.5% utilization
+(``utilization.py``). The views' mean clock arrivals are CCLK 193.6, LCLK_F 436.7 and LCLK_S 435.8 ps at SS,
+145.2, 311.5 and 310.7 ps at TT, and 117.8, 240.7 and 239.9 ps at FF. On the final netlist the scan shift
+simulation passed 8 of 8 chains (longest 1,990 flops, descriptors at random), the four-state check its 8
+control outputs, and the clock-switch check 8 of 8 lanes (200 switches each, shortest phase 493 ps, slowest
+switch 4.59 LCLK_S cycles, descriptor counts matching).
+
+Lane sign-off
+-------------
+
+``signoff run signoff/rtm_lane.toml -j 3 --record`` ran beside the top's flow (5,669 s) and ended with
+SIGNOFF OPEN::
+
+    pass     lock, placement, size, structure, design, equiv, lvs, crossings, grid, routing, power
+             (15.99 mW), bench (18 runs), parasitics, corners, ir (0.35% on VDD, 2.44 mV), coverage, rtl,
+             drc, gatesim (24 runs), mutants, exceptions, constrained, sdc (32 of 32)
+    open     slack (53 of 54 items), clocks (16 of 21), electrical (16 of 19)
+    n/a      frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup is met in every mode (+30.3 ps at SS; route-6: -17.4 ps), hold in f200 and f100 at every corner, and
+shift's output hold. The misses::
+
+    hold/shift/FF        -1.9 ps on one endpoint, scan_in[4] to u_capture_0.out_beat0[6]/SI
+    slew (all modes)     3 pins over 320 ps at SS, worst 349.8 ps at u_rec_builder.g_slot[3].data[124]/SI
+    port_skew/SS/CCLK    46.0 ps against 44.4 on 1 of 1,879 port registers (u_rec_builder.g_slot[3].data[58]
+                         at 270.3 ps, mean 224.3), in f200 and f100
+    slew/TT (clocks)     77.8 ps against 60 on 10 of 14,988 clock pins (u_rec_builder.g_slot[3].data[139])
+
+Every clock miss is in record slot 3, whose leaves the tree stage splits along the output edge and feeds the
+copies from the leaf's own net. The rtl check, which had failed on route-6's netlist in one of its two runs,
+passed. The mutants check passed with survivors 11 and 16 of the all-modules draw and 95, 98, 102 and 103 of
+the control draw.
+
+Top
+---
+
+The top was rebuilt on route-7's lane (``make top``, 8 threads, flow of commit 63525ec). The clock stage built
+the three lane trunks, removed 6 of repair's buffers that had fed the lanes' sclk pins, and delayed the scan
+clock's trunk by 9 buffers (the lanes' sclk pins at 511.7 ps against their cclk pins' 503.5 ps in shift, SS,
+placement parasitics); the chains were restitched (3,345 hops between clock leaves before, 712 after). Hold
+repair after the tree added 7,723 buffers in ``f200`` (8,006 in route-6), 821 in ``shift`` (881) and 1 in
+``f100``. Global route's first session repaired 230 slew nets (399 buffers), setup at the 40 ps margin and
+hold (19 buffers); the second, in shift, repaired hold before and after its full route (214 buffers in all)
+and slew after each. Timing at the first session's estimate::
+
+    scene      CCLK     LCLK_F    RCLK      max_delay
+    f200_ss   -36.2     -38.2    +4767.0     +105.2
+    f200_ff  +135.4    +101.4    +5047.6     +210.5
+    shift     hold +26.6 ps at SS and +3.3 ps at FF after the second session
+
+Each clock has one failing endpoint, a lane scan output on its way to the ports (``scan_out[0]`` from lane 0,
+``scan_out[59]`` from lane 7); route-6 had read -108.2 ps on CCLK there and -18.3 ps at sign-off. The export
+handshake's ready input, which missed by 5.6 ps at route-6's sign-off, reads +39.9 ps. Overflow was 377 in 294
+gcells after the first session and 473 in 373 after the second (route-6: 366 in 280, then 429 in 351).
+
+Detailed route started at 18:31 with 15,391 violations after its first pass (15,192 in route-6) and was
+running when this record was written.
+
+Not run on route-7
+------------------
+
+The top's sign-off, flat timing, ``clock_tree.py``, the IR split, the top's scan shift and four-state checks
+and ``make handoff`` need the top's routed layout and were not run. DRC and LVS of the top have not run since
+route-4.

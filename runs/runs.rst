@@ -174,6 +174,26 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 18 (15,192 after pass 0)
      - 5,182 (with taps)
 
+   * - route-7
+     - rtm_lane
+     - detailed route, fill, GDS, views, complete sign-off
+     - sign-off: +30.3; global route CCLK +40.7, LCLK_F +76.4
+     - 0 (sign-off)
+     - 3,057 buffers; shift -1.9 at FF at sign-off (one scan input)
+     - 0
+     - 0 (26,165 after pass 0)
+     - 8,846 (with taps)
+
+   * - route-7
+     - sheriff_rtm
+     - detailed route, running
+     - global route: CCLK -36.2 (scan_out[0]), LCLK_F -38.2 (scan_out[59]); FF CCLK +135.4
+     - -74.4 (global route)
+     - 8,778 buffers; shift +3.3 at FF at global route
+     - 473 in 373 gcells
+     - 15,391 after pass 0
+     - n/a
+
 Records
 -------
 
@@ -199,5 +219,9 @@ Records
 - :doc:`route-6` the descriptor inputs held in shift, the chains restitched by clock leaf, the slot gates
   raised; the lane rebuilt with its complete sign-off (hold buffers from 13,898 to 2,494), the top rebuilt
   against it, and route-5's top checks that had not reported.
+- :doc:`route-7` route-6's top signed off in groups, with flat timing and the clock trees across the
+  hierarchy; the flow's shift timing of gated registers, the lane rebuilt with its complete sign-off (one
+  hold endpoint and the clocks of one record slot open), and the top rebuilt with matched lane and scan clock
+  trunks.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.
