@@ -127,7 +127,8 @@ The lane has 48,097 cells with 1,863 taps (46,234 besides them), 8,900.0 um2 and
 145.2, 311.5 and 310.7 ps at TT, and 117.8, 240.7 and 239.9 ps at FF. On the final netlist the scan shift
 simulation passed 8 of 8 chains (longest 1,990 flops, descriptors at random), the four-state check its 8
 control outputs, and the clock-switch check 8 of 8 lanes (200 switches each, shortest phase 493 ps, slowest
-switch 4.59 LCLK_S cycles, descriptor counts matching).
+switch 4.59 LCLK_S cycles, descriptor counts matching). The picture ``runs/rtm_lane_final.png`` is the final
+stage's own, scaled to 900 pixels.
 
 Lane sign-off
 -------------
