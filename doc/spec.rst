@@ -766,7 +766,9 @@ lane or register branch, counting a lane's registers at its pin plus the lane's 
 from the lane's run, so that both levels' registers meet the insertion target together. LCLK_F and LCLK_S run
 as separate trunks along the same path and are matched at every lane's mux inputs. Each lane's tree after its mux
 is one set of buffers for both modes. The lane-clock target is 119 ps above the CCLK target, which leaves room for
-the mux path (gate, merge and test mux) ahead of the lane tree. SCLK runs to every lane's ``sclk`` pin, and RCLK
+the mux path (gate, merge and test mux) ahead of the lane tree. SCLK runs to every lane's ``sclk`` pin on a
+trunk of the same shape, delayed at its root so that it reaches those pins with the SCLK that the root mux passes
+to the lanes' ``cclk`` pins in ``shift``, because a lane is timed alone with both pins on one edge. RCLK runs
 from ``u_rclk_root`` along the row channel to the register port at the west end. Setup uncertainty is 3% of each
 period and hold uncertainty 8 ps.
 
