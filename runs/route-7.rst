@@ -178,8 +178,15 @@ Each clock has one failing endpoint, a lane scan output on its way to the ports 
 handshake's ready input, which missed by 5.6 ps at route-6's sign-off, reads +39.9 ps. Overflow was 377 in 294
 gcells after the first session and 473 in 373 after the second (route-6: 366 in 280, then 429 in 351).
 
-Detailed route started at 18:31 with 15,391 violations after its first pass (15,192 in route-6) and was
-running when this record was written.
+Detailed route started at 18:31 at 8 threads, beside the lane's sign-off and two CI runs. Its violations fell
+from 15,391 after the first pass (15,192 in route-6) to 35 by the twelfth, and stood between 35 and 46 through
+the next nineteen passes; it was still running, at 36, when this record was written::
+
+    pass          0      1     2    3   4   5 ... 11 ... 30
+    violations  15,391 1,717  741  123  93  86     35     36
+
+Route-6's router had likewise stalled at 28 in one spot between lanes 3 and 4. The repair session that follows
+the route now reroutes the nets near each violation as well (aeeea93); it has not run on this layout.
 
 Not run on route-7
 ------------------

@@ -191,7 +191,7 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - -74.4 (global route)
      - 8,778 buffers; shift +3.3 at FF at global route
      - 473 in 373 gcells
-     - 15,391 after pass 0
+     - 36 after 31 passes, running (15,391 after pass 0)
      - n/a
 
 Records

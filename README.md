@@ -54,7 +54,7 @@ run yet. Figures that rest on the macros' typical-only views, at the top, are es
 | Lane slew | 320 ps | 3 pins over at SS, worst 349.8 ps at a record slot register's scan input | route-7 sign-off |
 | Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 46.0 ps at SS on 1 of 1,879 port registers (a record slot register); 77.8 ps on 10 of 14,988 clock pins, behind the split leaves of record slot 3 | route-7 sign-off |
 | Top global route | no overflow | 473 in 373 gcells after the stage's two sessions (429 in 351 in route-6) | route-7 |
-| Top detailed route | no violations | route-7's detailed route was running when these figures were written; route-6: 18 (17 shorts, 1 spacing) within 2 um of (536, 113) um, between lanes 3 and 4 at their top edge, after the pass limit (28) and a repair session | route-7 |
+| Top detailed route | no violations | route-7: 36 after 31 passes, still running at 35 to 46 since the twelfth when these figures were written; route-6: 18 (17 shorts, 1 spacing) within 2 um of (536, 113) um, between lanes 3 and 4 at their top edge, after the pass limit (28) and a repair session | route-7 |
 | Top sign-off, every check | SIGNOFF PASS | route-7: not run. Route-6, in four groups: 25 checks pass (IR drop, power, placement, grid, macros, clocks, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners, constrained, exceptions among them); slack, electrical, routing, sdc and levels open; DRC and LVS not run | route-6 sign-off |
 | Top timing at sign-off, SS / FF | no negative slack | setup -5.6 ps at SS (exp_tready into the export stage's clock gate), output setup -18.3 ps on scan_out[1]; hold -4.7 ps at FF on 5 endpoints in every mode (one chain hop) | route-6 sign-off |
 | Top routing check | clean | 17 shorts and 1 spacing violation within 2 um of (536, 113) um (route-5: clean) | route-6 sign-off |
@@ -83,7 +83,7 @@ Open, each with its figure in signoff/pending:
   on 3 pins at SS, the CCLK port-register skew by 1.6 ps on one record slot register, and the clock-pin slew at
   TT (77.8 ps against 60) on 10 pins behind the split leaves of record slot 3's clock. Its rtl check passed;
   it had failed on route-6's netlist in one of two runs (a 'tool:' row).
-- The top's route-7 layout reached detailed routing (at global route's estimate one lane scan output on each
+- The top's route-7 layout reached detailed routing, whose violations stood at 35 to 46 from its twelfth pass (at global route's estimate one lane scan output on each
   clock misses setup, by 36.2 ps on CCLK and 38.2 ps on LCLK_F, and 473 of overflow is left in 373 gcells). Its
   sign-off, flat timing and clock trees have not been run.
 - Route-6's top misses setup by 5.6 ps at SS (exp_tready into the export stage's clock gate, behind hold
