@@ -83,9 +83,10 @@ Open, each with its figure in signoff/pending:
   on 3 pins at SS, the CCLK port-register skew by 1.6 ps on one record slot register, and the clock-pin slew at
   TT (77.8 ps against 60) on 10 pins behind the split leaves of record slot 3's clock. Its rtl check passed;
   it had failed on route-6's netlist in one of two runs (a 'tool:' row).
-- The top's route-7 layout reached detailed routing, whose violations stood at 35 to 46 from its twelfth pass (at global route's estimate one lane scan output on each
-  clock misses setup, by 36.2 ps on CCLK and 38.2 ps on LCLK_F, and 473 of overflow is left in 373 gcells). Its
-  sign-off, flat timing and clock trees have not been run.
+- The top's route-7 layout reached detailed routing, whose violations stood at 35 to 46 from its twelfth pass
+  (at global route's estimate one lane scan output on each clock misses setup, by 36.2 ps on CCLK and 38.2 ps on
+  LCLK_F, and 473 of overflow is left in 373 gcells). Its sign-off, flat timing and clock trees have not been
+  run.
 - Route-6's top misses setup by 5.6 ps at SS (exp_tready into the export stage's clock gate, behind hold
   buffers on the input) and by 18.3 ps on a lane scan output's 500 um route to its port, and hold by 4.7 ps
   at FF on one chain hop between clock branches; 20 pins are over the slew limit at SS. Its router left 18
