@@ -81,17 +81,23 @@ set side_x [list [expr {($center_x + [lindex $half_x 0]) / 2}] [expr {($center_x
 # The trunk is a balanced binary tree in the channel between the lanes and the macros. Each buffer drives
 # one segment of about 130 um, and a node with several branches has a buffer for each of them.
 set channel_y 121.5
-set side_nets {}
-foreach side {0 1} {
-  set net [clock_buffer clock_trunk_center$side $trunk [expr {$center_x + 0.6 * $side - 0.3}] $channel_y $root_net]
-  lappend side_nets [clock_buffer clock_trunk_side$side $trunk [lindex $side_x $side] $channel_y $net]
+# the trunk's centre, side and half nodes at height y, returning the side nets and the half nets
+proc trunk_nodes {prefix y root} {
+  global trunk center_x side_x half_x
+  set sides {}
+  foreach side {0 1} {
+    set net [clock_buffer ${prefix}_center$side $trunk [expr {$center_x + 0.6 * $side - 0.3}] $y $root]
+    lappend sides [clock_buffer ${prefix}_side$side $trunk [lindex $side_x $side] $y $net]
+  }
+  set halves {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {[lindex $half_x [expr {$pair / 2}]] + ($pair % 2 ? 0.3 : -0.3)}]
+    lappend halves [clock_buffer ${prefix}_half$pair $trunk $x $y [lindex $sides [expr {$pair / 2}]]]
+  }
+  return [list $sides $halves]
 }
-set pair_nets {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set half [expr {$pair / 2}]
-  set x [expr {[lindex $half_x $half] + ($pair % 2 ? 0.3 : -0.3)}]
-  lappend pair_nets [clock_buffer clock_trunk_half$pair $trunk $x $channel_y [lindex $side_nets $half]]
-}
+
+lassign [trunk_nodes clock_trunk $channel_y $root_net] side_nets pair_nets
 
 # lanes and tables
 # A table is clocked a fixed lead ahead of its lane's registers, which keeps the macros' 50 ps of hold on
@@ -169,49 +175,13 @@ foreach {name offset} {lclk_f -2.5 lclk_s -4.0 sclk -5.5} {
   dict for {k iterm} $pins {
     $iterm disconnect
   }
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach buffer [lsort -unique $buffers] {
-      if {[info exists removed($buffer)]} {
-        continue
-      }
-      set out [[$buffer findITerm Y] getNet]
-      set loads 0
-      if {$out ne "NULL"} {
-        foreach other [$out getITerms] {
-          if {[$other isInputSignal]} {
-            incr loads
-          }
-        }
-        incr loads [llength [$out getBTerms]]
-      }
-      if {$loads == 0} {
-        set removed($buffer) 1
-        odb::dbInst_destroy $buffer
-        if {$out ne "NULL"} {
-          odb::dbNet_destroy $out
-        }
-        incr trunk_buffers_removed
-        set changed 1
-      }
-    }
-  }
+  incr trunk_buffers_removed [remove_idle_buffers [lsort -unique $buffers]]
   set port [$block findBTerm $name]
   set box [$port getBBox]
   set port_x [expr {([$box xMin] + [$box xMax]) / (2 * $::dbu_per_micron)}]
   set y [expr {$channel_y + $offset}]
   set root [clock_buffer ${name}_root $trunk $port_x [expr {$core_y + 0.81}] $net]
-  set sides {}
-  foreach side {0 1} {
-    set node [clock_buffer ${name}_center$side $trunk [expr {$center_x + 0.6 * $side - 0.3}] $y $root]
-    lappend sides [clock_buffer ${name}_side$side $trunk [lindex $side_x $side] $y $node]
-  }
-  set halves {}
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set x [expr {[lindex $half_x [expr {$pair / 2}]] + ($pair % 2 ? 0.3 : -0.3)}]
-    lappend halves [clock_buffer ${name}_half$pair $trunk $x $y [lindex $sides [expr {$pair / 2}]]]
-  }
+  lassign [trunk_nodes $name $y $root] sides halves
   for {set k 0} {$k < 8} {incr k} {
     set pair [expr {$k / 2}]
     set x [expr {[lindex $pair_x $pair] + ($k % 2 ? 18.6 : -18.6)}]
