@@ -927,6 +927,18 @@ def lane_end(vectors, part, lane):
     return end
 
 
+# a part sent with the export held, whose records may then be dropped but must be counted
+def send_held(vectors, part, models, drain, settle):
+    emitted = vectors.feed(part, models)
+    vectors.expect(part, records_of(emitted), must=False)
+    vectors.op("ready", 1, 0)
+    vectors.op("send", part)
+    vectors.op("drain", drain)
+    vectors.op("ready", 0, 100)
+    vectors.op("wait", settle)
+    vectors.op("records", part, 3)
+
+
 def check_all_bins(vectors, models):
     for lane, model in enumerate(models):
         for number in range(rtm.BINS):
@@ -1423,14 +1435,7 @@ def build_backpressure():
     part = vectors.part()
     for lane in (0, 1, 4, 6, 7):
         installs(vectors, part, lane, 12, spacing=8)
-    emitted = vectors.feed(part, models)
-    vectors.expect(part, records_of(emitted), must=False)
-    vectors.op("ready", 1, 0)
-    vectors.op("send", part)
-    vectors.op("drain", 400)
-    vectors.op("ready", 0, 100)
-    vectors.op("wait", 300)
-    vectors.op("records", part, 3)
+    send_held(vectors, part, models, 400, 300)
 
     vectors.case("export_random_ready")
     part = vectors.part()
@@ -1963,7 +1968,7 @@ def build_clock_switch():
 
 def build_review():
     vectors = Vectors("review", 1212)
-    vectors.op("watchdog", 20000)
+    vectors.op("watchdog", 25000)
     prologue(vectors)
     rng = vectors.rng
     models = [rtm.Lane(lane) for lane in range(LANES)]
@@ -2039,6 +2044,55 @@ def build_review():
     flow.send(1, ACK | PSH, payload=100, tick=False)
     flow.send(0, RST | ACK)
 
+    # a count of 254 stays there through segments that retransmit nothing, and the next retransmission
+    # makes the interim record
+    names.append("review_count_held_at_254")
+    sequence = Sequence(vectors, part, 0, start=lane_end(vectors, part, 0) + STREAM_GAP)
+    flow = Connection(vectors, sequence, one_stream=True)
+    flow.open()
+    first = flow.seq[0]
+    flow.send(0, ACK | PSH, payload=100)
+    for _ in range(254):
+        flow.send(0, ACK | PSH, payload=100, seq=first, tick=False)
+    flow.send(0, ACK)
+    flow.send(0, ACK | PSH, payload=100)
+    flow.send(1, ACK | PSH, payload=30)
+    flow.send(0, FIN | ACK)
+    flow.send(0, ACK | PSH, payload=100, seq=first, tick=False)
+    flow.send(1, RST | ACK)
+
+    # an RST with a TCP data offset below 5 is not kept, so the flow stays open
+    names.append("review_data_offset_below_five")
+    flow = Connection(vectors, sequence)
+    flow.open()
+    for side in (0, 1):
+        me, peer = flow.ends[side], flow.ends[1 - side]
+        for offset in (4, 0):
+            beats = raw_beats(me[0], peer[0], me[1], peer[1], data_offset=offset,
+                              total_length=20 + 4 * offset + 64, flags=RST | ACK, tsval=flow.ts[side],
+                              tsecr=flow.seen[side], time=sequence.cycle + 80, seq=flow.seq[side])
+            sequence.add(flow.streams[side], vectors.raw_desc(beats))
+    flow.send(0, ACK | PSH, payload=50)
+    flow.send(1, FIN | ACK)
+    flow.send(0, FIN | ACK)
+
+    # The scanner keeps a pending TSval whose first-seen time lies 2^16 - 100 units ahead of the reference
+    # time. A miss 500 units behind that reference time must not pull it back, since the TSval would then
+    # look old and the scanner would expire it before its echo.
+    names.append("review_reference_time_ignores_small_step_back")
+    sequence = Sequence(vectors, part, 0, start=lane_end(vectors, part, 0) + STREAM_GAP)
+    flow = Connection(vectors, sequence, one_stream=True)
+    first_seen = rng.getrandbits(26)
+    reference = (first_seen - (1 << 16) + 100) & 0x3FFFFFF
+    flow.send(0, SYN, layout=1, time=first_seen << 4)
+    for step in (0, 500):
+        stranger = Pair(vectors, 0)
+        sequence.add(flow.streams[0], stranger.desc(0, ACK, tsval=rng.getrandbits(32)),
+                     time=((reference - step) & 0x3FFFFFF) << 4)
+    echo = ((first_seen + 200) & 0x3FFFFFF) << 4
+    flow.send(1, SYN | ACK, layout=1, gap=1500, time=echo)
+    flow.send(0, RST, layout=2, time=echo)
+
     for name in names:
         vectors.case(name)
     emitted = vectors.feed(part, models)
@@ -2046,13 +2100,28 @@ def build_review():
     vectors.op("send", part)
     vectors.op("drain", 1000)
     vectors.op("records", part, 0)
-    vectors.op("rd", lane_reg(0, "SAMPLES"), MASK32, models[0].counters["SAMPLES"])
+    check_counters(vectors, models[0], 0, names=("KEPT_0", "KEPT_1", "CLOSES", "INTERIMS", "MISSES", "SAMPLES"))
     vectors.op("rd", lane_reg(4, "SAMPLES"), MASK32, models[4].counters["SAMPLES"])
     bin_number = rtm.histogram_bin(0x2800)
     vectors.op("rd", hist_reg(3, bin_number), MASK32, 3)
     vectors.op("rd", hist_reg(3, bin_number + 1), MASK32, 0)
     check_hist(vectors, models[2], 2, zeros=0)
     assert models[0].counters["SAMPLES"] > 3 and models[3].hist[bin_number] == 3
+
+    # Lane 0 installs and closes 2,060 flows, one macro a stream, with the export held, so that INSTALLS
+    # passes 2,048 and nearly every record is dropped and counted.
+    vectors.case("review_installs_past_2048")
+    churn = vectors.part()
+    for stream in (0, 1):
+        cycle = 0
+        for _ in range(1030):
+            pair = Pair(vectors, 0, even=stream == 0, reuse=True)
+            vectors.place(churn, stream, cycle, pair.desc(0, SYN, tsval=rng.getrandbits(32), layout=1))
+            vectors.place(churn, stream, cycle + 2, pair.desc(0, RST, layout=2))
+            cycle += 4
+    send_held(vectors, churn, models, 200, 200)
+    check_counters(vectors, models[0], 0, names=("INSTALLS", "CLOSES"))
+    assert models[0].counters["INSTALLS"] > 2048
 
     # aging closes with the export held, each waiting for a place instead of being lost
     vectors.case("review_aging_faster_than_records_leave")
@@ -2075,6 +2144,32 @@ def build_review():
     vectors.op("records", 500, 0)
     vectors.op("rd", lane_reg(6, "CLOSES"), MASK32, 12)
     vectors.op("rd", lane_reg(6, "RECORD_DROPS"), MASK32, 0)
+
+    # With test_mode high and scan_en low every register runs on SCLK, the lane clock included, so a beat
+    # held for one SCLK cycle is taken once. Register accesses then run on SCLK too.
+    vectors.case("review_capture_in_test_mode")
+    tested = vectors.part()
+    before = counters_of(models)
+    udp = vectors.raw_desc(raw_beats(0x0A0B0C50, 0x0A0B0D50, protocol=17))
+    for stream in (0, 1):
+        for number in range(4):
+            if number % 2:
+                desc = udp
+            else:
+                stranger = Pair(vectors, 0)
+                desc = stranger.desc(0, ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32))
+            vectors.place(tested, stream, 3 * number + stream, desc)
+    emitted = vectors.feed(tested, models)
+    assert not records_of(emitted)
+    watched = ("SEEN_0", "SEEN_1", "KEPT_0", "KEPT_1", "FRAMING", "PROCESSED", "MISSES")
+    snap(vectors, (0,), watched)
+    vectors.op("testmode", 1)
+    vectors.op("lanemode", 0, 2)
+    vectors.op("send", tested)
+    vectors.op("drain", 300)
+    deltas(vectors, (0,), watched, before, counters_of(models))
+    vectors.op("lanemode", 0, 0)
+    vectors.op("testmode", 0)
     return finish(vectors)
 
 

@@ -194,7 +194,8 @@ module sheriff_rtm_tb;
   logic beat_loaded [STREAMS];
   int unsigned beat_idle [STREAMS];
   int unsigned beats_sent [STREAMS];
-  logic lane_slow [LANES];
+  // lane clock of each lane's streams: 0 LCLK_F, 1 LCLK_S, 2 SCLK in test mode
+  int lane_clock [LANES];
 
   initial begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -203,7 +204,7 @@ module sheriff_rtm_tb;
       beats_sent[s] = 0;
     end
     for (int k = 0; k < LANES; k++) begin
-      lane_slow[k] = 1'b0;
+      lane_clock[k] = 0;
       lane_exported[k] = 0;
       lane_marked[k] = 0;
     end
@@ -243,12 +244,17 @@ module sheriff_rtm_tb;
 
   always @(negedge lclk_f)
     for (int s = 0; s < STREAMS; s++)
-      if (!lane_slow[s / 2])
+      if (lane_clock[s / 2] == 0)
         step_stream(s);
 
   always @(negedge lclk_s)
     for (int s = 0; s < STREAMS; s++)
-      if (lane_slow[s / 2])
+      if (lane_clock[s / 2] == 1)
+        step_stream(s);
+
+  always @(negedge sclk)
+    for (int s = 0; s < STREAMS; s++)
+      if (lane_clock[s / 2] == 2)
         step_stream(s);
 
   // option layouts, mirrored by the vector generator
@@ -489,12 +495,20 @@ module sheriff_rtm_tb;
   logic reg_req_last = 1'b0;
   logic [31:0] reg_rdata_last = '0;
 
+  // in test mode the register side runs on SCLK, and the host follows it
+  task automatic host_edge();
+    if (test_mode)
+      @(negedge sclk);
+    else
+      @(negedge rclk);
+  endtask
+
   task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int waited;
     rdata = '0;
     reg_aborted = 1'b0;
-    @(negedge rclk);
+    host_edge();
     #(0.5);
     reg_we = write;
     reg_addr = address;
@@ -503,7 +517,7 @@ module sheriff_rtm_tb;
     reg_request_time = $realtime;
     waited = 0;
     do begin
-      @(negedge rclk);
+      host_edge();
       waited++;
     end while (!reg_ack && rclk_rst_n && waited < REG_TIMEOUT);
     if (!rclk_rst_n) begin
@@ -522,7 +536,7 @@ module sheriff_rtm_tb;
     reg_req = 1'b0;
     waited = 0;
     do begin
-      @(negedge rclk);
+      host_edge();
       waited++;
     end while (reg_ack && rclk_rst_n && waited < REG_TIMEOUT);
     if (reg_ack)
@@ -540,7 +554,8 @@ module sheriff_rtm_tb;
 
   // four-phase rules, judged only out of register reset. The host moves its pins half a nanosecond after
   // the falling edge, so this sample never races it.
-  always @(negedge rclk) begin
+  always begin
+    host_edge();
     if (reg_watch && rclk_rst_n) begin
       if (reg_ack && !reg_ack_last && !reg_req)
         fail("reg_ack rose without a request");
@@ -611,10 +626,11 @@ module sheriff_rtm_tb;
 
   task automatic wait_lane_cycles(input int lane, input int cycles);
     for (int i = 0; i < cycles; i++)
-      if (lane_slow[lane])
-        @(negedge lclk_s);
-      else
-        @(negedge lclk_f);
+      case (lane_clock[lane])
+        0: @(negedge lclk_f);
+        1: @(negedge lclk_s);
+        default: @(negedge sclk);
+      endcase
   endtask
 
   // reset at a given lane cycle after the last beat of a part leaves the bench
@@ -766,6 +782,14 @@ module sheriff_rtm_tb;
     scan_in = '0;
     @(negedge sclk);
     test_mode = 1'b0;
+  endtask
+
+  // Test mode without shift: every clock root passes SCLK and the registers keep their function. The pin
+  // moves while SCLK is low, so the roots never pass a short SCLK pulse.
+  task automatic set_test_mode(input logic on);
+    @(negedge sclk);
+    #1;
+    test_mode = on;
   endtask
 
   // throughput window, timed from the request edges
@@ -945,7 +969,8 @@ module sheriff_rtm_tb;
             fail($sformatf("register 0x%04h read %08h, expected %08h or %08h", arg[0][15:0], value,
                            arg[1][31:0], arg[2][31:0]));
         end
-        "lanemode": lane_slow[arg[0][2:0]] = arg[1][0];
+        "lanemode": lane_clock[arg[0][2:0]] = int'(arg[1][1:0]);
+        "testmode": set_test_mode(arg[0][0]);
         "wr": reg_write(arg[0][15:0], arg[1][31:0]);
         "rd": begin
           reg_read(arg[0][15:0], value);
