@@ -239,14 +239,23 @@ proc split_clock_leaves {span report {patterns {clkbuf_leaf_*}}} {
       continue
     }
     set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
     set groups [expr {int(ceil(double($extent) / $limit))}]
-    set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+    set origin [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink $axis}]]
+    set length [expr {double($extent) / $groups}]
+
+    # Sinks are grouped by position. Groups of equal count straddled two clusters at opposite ends of a
+    # leaf in route-7 (record slot 3), which put 81 um of wire on one copy's net.
+    set stretches [dict create]
+    foreach sink $sinks {
+      set index [expr {min($groups - 1, int(([lindex $sink $axis] - $origin) / $length))}]
+      dict lappend stretches $index $sink
+    }
     puts $out [format "%-60s %3d sinks over %6.1f um, %d stretches" [$net getName] [llength $sinks] \
-                 [expr {double($extent) / [$block getDefUnits]}] $groups]
-    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-      set group [lrange $sinks $first [expr {$first + $size - 1}]]
-      if {$first == 0} {
+                 [expr {double($extent) / [$block getDefUnits]}] [dict size $stretches]]
+    set first 1
+    foreach index [lsort -integer [dict keys $stretches]] {
+      set group [dict get $stretches $index]
+      if {$first} {
         set buffer $inst
       } else {
         set name clock_split_[incr split]
@@ -260,7 +269,7 @@ proc split_clock_leaves {span report {patterns {clkbuf_leaf_*}}} {
       set sy 0
       foreach sink $group {
         lassign $sink iterm x y
-        if {$first > 0} {
+        if {!$first} {
           $iterm disconnect
           $iterm connect $leaf
         }
@@ -269,6 +278,7 @@ proc split_clock_leaves {span report {patterns {clkbuf_leaf_*}}} {
       }
       $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
       $buffer setPlacementStatus PLACED
+      set first 0
     }
   }
   puts $out "$split buffers added"
