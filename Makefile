@@ -177,13 +177,22 @@ $(TOP)/4_cts.odb: $(TOP)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@$(call global_route,sheriff_rtm,$(TOP))
 
-# The nets of any violation that the router leaves are routed again in a session of their own. The first
-# route is kept beside it, since a failed recipe deletes its target.
+# The nets of any violation that the router leaves are routed again in a session of their own, and slew and
+# hold are then repaired on the extracted wires, a session a mode. Each database before them is kept, since a
+# failed recipe deletes its target.
+ECO_FLOW := flow/common/eco_repair.tcl flow/common/eco_timing.tcl
 $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(call src,flow/common/route.tcl flow/common/route_repair.tcl \
-    flow/common/eco_route.tcl) $(call src,$(TOP_FLOW))
+    flow/common/eco_route.tcl $(ECO_FLOW)) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/route.tcl,$(TOP)/5_route.log)
 	@cp $@ $(TOP)/5_route_first.odb
 	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/route_repair.tcl,$(TOP)/5_route_repair.log)
+	@cp $@ $(TOP)/5_route_repaired.odb
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f200 FLOW_FROM=5_route_repaired FLOW_TO=5_route_eco_f200 \
+	  $(call stage,flow/common/eco_repair.tcl,$(TOP)/5_eco_f200.log)
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=shift FLOW_FROM=5_route_eco_f200 FLOW_TO=5_route_eco_shift \
+	  $(call stage,flow/common/eco_repair.tcl,$(TOP)/5_eco_shift.log)
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f100 FLOW_FROM=5_route_eco_shift FLOW_TO=5_route \
+	  $(call stage,flow/common/eco_repair.tcl,$(TOP)/5_eco_f100.log)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb \
     $(call src,flow/common/final.tcl) $(call src,$(TOP_FLOW))

@@ -3,74 +3,13 @@ source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/common/eco_clock.tcl
 source $flow_dir/common/eco_route.tcl
+source $flow_dir/common/eco_timing.tcl
 set mode $::env(FLOW_MODE)
 stage_start $level eco_$mode
 
 # One round on the routed database, a session a mode. Unchanged cells are locked for the legalization, so
 # that only new and resized cells move and only their nets are routed again.
-set ::clock_tree_built 1
-read_corners $repair_corners $corner_extra_libs
-load_stage $::env(FLOW_FROM)
-set scenes [define_mode_corners $sdc $mode $repair_corners]
-set_parasitics_model
-set_layers $min_layer $max_layer
-apply_dont_use
-
-# Extraction only annotates the database, and the timer left to itself sees no wires at all (27 ps of slew
-# where sign-off reads 361). It reads them back from a SPEF. The placement estimate beforehand serves the
-# nets that the round creates or changes.
-# Extraction also rewrites every wire in order and drops the router's minimum-area patches, which gave the
-# saved rounds thousands of routing violations. It therefore works on copies, and the wires go back unchanged.
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {file} {
-  global kit_dir
-  set block [ord::get_db_block]
-  set originals {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      $wire detach
-      [odb::dbWire_create $net] append $wire
-      lappend originals $net $wire
-    }
-  }
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $file
-  $block destroyParasitics [$block getNets]
-  foreach {net wire} $originals {
-    odb::dbWire_destroy [$net getWire]
-    $wire attach $net
-    $net setWireOrdered 0
-  }
-  estimate_parasitics -placement
-  read_spef $file
-}
-
-# setup by clock, then hold and slew violators of each scene
-proc report_eco_timing {file scenes} {
-  report_clock_slack $file $scenes 1
-  set out [open $file a]
-  puts $out [format "%-12s %10s %8s %8s" scene hold_ps failing slew_pins]
-  foreach scene $scenes {
-    set failing [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
-                   -endpoint_path_count 1 -slack_max 0]
-    set worst [lindex [find_timing_paths -path_delay min -scenes $scene] 0]
-    report_check_types -max_slew -violators -scenes $scene > $file.slew
-    set slews [regexp -all {VIOLATED} [read [set in [open $file.slew]]]]
-    close $in
-    file delete $file.slew
-    puts $out [format "%-12s %10.1f %8d %8d" $scene [expr {[$worst slack] * 1e12}] [llength $failing] $slews]
-  }
-  close $out
-}
-
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
+set scenes [open_mode_session $mode]
 
 set block [ord::get_db_block]
 
@@ -88,14 +27,8 @@ if {[dict size $changed]} {
   read_routed_parasitics $build_dir/eco_$mode.spef
   report_eco_timing $build_dir/eco_before_$mode.txt $scenes
 
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
+  set cells_before [cell_states $block]
+  set pins_before [net_pin_lists $block]
 
   global_route -start_incremental
 
@@ -113,40 +46,11 @@ if {[dict size $changed]} {
   repair_timing -hold -hold_margin 1.5 -allow_setup_violations -max_buffer_percent 60
   stage_mark repair
 
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_changed $block $cells_before
   global_connect
 
   # nets whose pins changed or moved lose their wires and are routed again
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-      dict set changed $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set changed [$net getName] $net
-        }
-      }
-    }
-  }
+  set changed [dict merge $changed [changed_nets $block $cells_before $pins_before]]
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
