@@ -178,19 +178,98 @@ Each clock has one failing endpoint, a lane scan output on its way to the ports 
 handshake's ready input, which missed by 5.6 ps at route-6's sign-off, reads +39.9 ps. Overflow was 377 in 294
 gcells after the first session and 473 in 373 after the second (route-6: 366 in 280, then 429 in 351).
 
-Detailed route started at 18:31 at 8 threads, beside the lane's sign-off and two CI runs. Its violations fell
-from 15,391 after the first pass (15,192 in route-6) to 35 by the twelfth, and stood between 35 and 46 through
-the next nineteen passes; it was still running, at 36, when this record was written::
+Detailed route ran at 8 threads beside the lane's sign-off and CI runs, first from 18:31 until that session's
+end stopped it at its 62nd pass, and then again from the same global route (4,323 s). Its violations fell
+from 15,391 after the first pass (15,192 in route-6) to 35 by the eleventh, and stood between 33 and 53 for the
+remaining passes::
 
-    pass          0      1     2    3   4   5 ... 11 ... 30
-    violations  15,391 1,717  741  123  93  86     35     36
+    pass          0      1     2    3   4   5   7  ... 11 ... 46 ... 63
+    violations  15,391 1,717  741  123  93  86  40     35     53     33
 
-Route-6's router had likewise stalled at 28 in one spot between lanes 3 and 4. The repair session that follows
-the route now reroutes the nets near each violation as well (aeeea93); it has not run on this layout.
+All 33 are shorts on M6 in two spots near the lanes' north edge, by the channel between lanes 3 and 4: lane
+3's north-east corner (x 518.8 to 522.6 um) and lane 4's north-west corner (x 535.5 to 539.3 um), both at y
+112.2 to 112.8 um, where the top's wires of the lane register chain (``lreg_*``, ``lreg_rsp_*``) run into the
+lanes' M6 blockage and over their supply straps. The route repair session routed again the 167 nets that the
+report names (16) or whose guides pass within 3 um of a violation, and left 16 violations after 64 passes
+(2,233 s), all at lane 3's corner: eight of lane 4's response data nets (``lreg_rsp_data[128]`` to ``[158]``),
+each short to the lane's blockage and to VDD or VSS. Route-6's router had left 18 in the same place. The
+shorts lie 3 um inside lane 3, on wires that enter the lane's M6 blockage from the channel. A probe of the
+final database shows the crowding there: the register chain's 78 pins at each end of the lane's north edge sit
+in its corners, so lane 3's response inputs (x 518.9 to 522.0 um, on M3 and M5 at the lane's top edge, y 115.8
+um) lie under the histogram macro (x 512.4 to 545.6 um, from y 125.9 um), and the 10 um row channel between
+them also carries lane 4's chain, the channel's power straps on M5 and M6 and the clock trunks. Moving the
+chain's pins out of the corners, or the histogram macro off the channel, is the next change to try; neither
+has been tried.
+
+The routed top has 48,355 cells with 9,399 taps (38,956 besides them, 10,255 of them hold buffers), and its
+utilization is 48.8% (``utilization.py``, as in route-6). SLVT cells are 6.6% of the block with eight lanes
+(``slvt_share.py``). On the final netlists the scan shift simulation passed all 68 of the top's chains with the
+lanes (and the lane's 8 again), and the four-state check passed with 101 control outputs at the top. ``make
+handoff`` wrote the top's GDS, LEF, the three Liberty views, the SDC of each mode, both netlists and both SPEF
+files. The picture ``runs/sheriff_rtm_final.png`` is the final stage's own, scaled to 1,400 pixels.
+
+Top sign-off
+------------
+
+``signoff run signoff/sheriff_rtm.toml`` ran on the routed top (commit b21459c, whose bench has the lane's new
+review cases) in four groups side by side, as for route-6, each with its own output folder::
+
+    pass     lock, size, structure, design, equiv (6 items), rtl (6), bench (19 runs), coverage (99.4% of
+             lines, 98.4% of branches), crossings (8), gatesim (24 runs), mutants (26 of 30 and 20 of 20;
+             survivors 11, 18, 21 and 25, as in route-6), goals, record, placement, grid, macros, power
+             (266.4 mW, an estimate on the macros' typical-only views), ir (1.528% on VDD, 1.475% on VSS),
+             parasitics, corners
+    open     slack (58 of 63 items), electrical (10 of 19), routing (3 of 5: the 16 router violations and the
+             8 shorts among them), levels (the lane's route-7 report says OPEN)
+    n/a      antenna, frozen, rebuilt, faults
+    running  clocks, sdc, constrained, exceptions (when this record was written)
+
+The misses::
+
+    output_setup/SS    -113.5 ps on scan_out[0] from lane 0, in f200 and f100 (global route had read -36.2 ps)
+    hold/FF            -18.5 ps in every mode on 124 endpoints, record merge stage 5's outputs to stage 4's
+                       skid registers (route-6: -4.7 ps on 5)
+    slew               18 pins over 320 ps at SS, 4 at TT and 3 at FF in every mode, worst 635.4 ps at
+                       scan_out[0]'s port buffer and 556.5 ps at scan_out[17]'s
+
+The setup miss on ``exp_tready`` (-5.6 ps in route-6) is gone. The hold misses come from the clock: stage 5's
+output registers take CCLK through the export side's gate branch at 389.4 ps, and stage 4's skid registers,
+on the tree below lane 4's tap of the trunk, at 515.7 ps (FF). The scan output's setup miss and the slew
+misses lie on the long wires from the lanes' scan outputs to their ports in the clock channel.
+
+Flat timing and the clock trees on route-7
+------------------------------------------
+
+``flat_timing.py`` ran on the lane's route-7 run and the top's timing group (its parasitics, with the layout
+group's netlist) in every mode at SS and FF, three sessions at a time, and ``clock_tree.py`` reused its f200
+and f100 sessions::
+
+    mode  corner  misses                                                         route-6
+    f200  SS      setup CCLK -118.8 ps (scan_out[0]); hold LCLK_F -32.3 ps       -28.2; -70.2
+                  (1,248 descriptor-input endpoints)
+    f200  FF      hold CCLK -18.4 ps (140, record merge stage 5 to 4); hold       -9.1; -67.1
+                  LCLK_F -35.1 ps (3,137)
+    f100  SS      setup CCLK -118.8 ps; hold LCLK_S -20.6 ps (909)                -28.2; -80.7
+    f100  FF      hold CCLK -18.4 ps; hold LCLK_S -21.3 ps (3,600)                -73.5 (LCLK_S)
+    shift SS      hold SCLK -50.0 ps (214, inside lane 3's lane-clock counters)   -185.6
+    shift FF      hold SCLK -74.0 ps (732)                                        -183.2
+
+    tree                    route-7 at SS                                   route-6 at SS
+    CCLK over the block     skew 186.8 ps (133.6 at FF), insertion 762.9    skew 140.8, insertion 767.8
+    CCLK by part            top 625.8 to 739.5, macros 576.0 to 666.7,      top 631.4 to 760.2, macros
+                            lanes 0 to 3 637.7 to 730.8, lanes 4 to 7       627.0 to 675.4, lanes 681.5 to
+                            679.1 to 762.9                                  767.8
+    LCLK_F per lane         skew 47.9, insertion 891.8 to 940.1             49.3, 799.7 to 931.2
+    LCLK_S per lane         insertion 914.1 to 937.4                        795.4 to 944.7
+
+The matched trunks cut the spread of the lanes' LCLK_F arrivals from 131 ps to 48 ps, and the descriptor
+hold misses fell with it, from -70.2 to -32.3 ps at SS. The scan clock's trunk took shift hold from -185.6 to
+-50.0 ps. The lane clocks' insertion did not fall, and CCLK's skew grew: lanes 4 to 7 take CCLK about 40 ps after
+lanes 0 to 3, and the macros' clock pins as early as 576.0 ps. Every figure here rests on the macros' typical-only views
+where a path touches them.
 
 Not run on route-7
 ------------------
 
-The top's sign-off, flat timing, ``clock_tree.py``, the IR split, the top's scan shift and four-state checks
-and ``make handoff`` need the top's routed layout and were not run. DRC and LVS of the top have not run since
-route-4.
+DRC and LVS of the top have not run since route-4. The top's sign-off ran in groups, and no complete run
+exists.

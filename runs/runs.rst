@@ -186,12 +186,32 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-7
      - sheriff_rtm
-     - detailed route, running
-     - global route: CCLK -36.2 (scan_out[0]), LCLK_F -38.2 (scan_out[59]); FF CCLK +135.4
+     - detailed route, route repair, fill, GDS, hand-off views, sign-off in groups without DRC and LVS
+     - sign-off: -113.5 (scan_out[0]); global route CCLK -36.2 (scan_out[0]), LCLK_F -38.2 (scan_out[59])
      - -74.4 (global route)
-     - 8,778 buffers; shift +3.3 at FF at global route
+     - 10,255 buffers; -18.5 at FF at sign-off (124 endpoints)
      - 473 in 373 gcells
-     - 36 after 31 passes, running (15,391 after pass 0)
+     - 16 after the repair session (33 after 64 passes, 15,391 after pass 0)
+     - 5,206 (with taps)
+
+   * - route-8
+     - rtm_lane
+     - detailed route, fill, GDS, views, sign-off timing checks
+     - sign-off: +21.1; global route CCLK +40.1, LCLK_F +78.1
+     - 0 (sign-off)
+     - 2,876 buffers; -1.4 at FF at sign-off (one endpoint)
+     - 0
+     - 0 (25,562 after pass 0)
+     - 8,882 (with taps)
+
+   * - route-8
+     - sheriff_rtm
+     - route-7's routed top with slew and hold repair in f200 and shift, fill, GDS
+     - repair stage: CCLK -5.9 at SS (scan_out[0])
+     - n/a
+     - 286 buffers more; repair stage +2.7 in shift, -1.9 in f200 at FF
+     - n/a
+     - 16 (unchanged)
      - n/a
 
 Records
@@ -222,6 +242,8 @@ Records
 - :doc:`route-7` route-6's top signed off in groups, with flat timing and the clock trees across the
   hierarchy; the flow's shift timing of gated registers, the lane rebuilt with its complete sign-off (one
   hold endpoint and the clocks of one record slot open), and the top rebuilt with matched lane and scan clock
-  trunks.
+  trunks, routed and signed off in groups.
+- :doc:`route-8` the lane's clock leaves split by position, its timing sign-off, and slew and hold repair on
+  the routed database, tried on the lane and on a copy of route-7's top.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.
