@@ -212,17 +212,19 @@ Top sign-off
 ------------
 
 ``signoff run signoff/sheriff_rtm.toml`` ran on the routed top (commit b21459c, whose bench has the lane's new
-review cases) in four groups side by side, as for route-6, each with its own output folder::
+review cases) in four groups side by side, as for route-6, each with its own output folder (the timing and constraints
+groups took about 10,700 s each)::
 
     pass     lock, size, structure, design, equiv (6 items), rtl (6), bench (19 runs), coverage (99.4% of
              lines, 98.4% of branches), crossings (8), gatesim (24 runs), mutants (26 of 30 and 20 of 20;
              survivors 11, 18, 21 and 25, as in route-6), goals, record, placement, grid, macros, power
              (266.4 mW, an estimate on the macros' typical-only views), ir (1.528% on VDD, 1.475% on VSS),
-             parasitics, corners
+             parasitics, corners, constrained (26 of 26), exceptions (3 of 3), clocks (21 of 21: CCLK
+             port-register skew 24.9 ps at SS, clock-pin slew 44.1 ps at TT)
     open     slack (58 of 63 items), electrical (10 of 19), routing (3 of 5: the 16 router violations and the
-             8 shorts among them), levels (the lane's route-7 report says OPEN)
+             8 shorts among them), levels (the lane's route-7 report says OPEN), sdc (29 of 33: its two
+             'tool:' rows, tried again, with the same result)
     n/a      antenna, frozen, rebuilt, faults
-    running  clocks, sdc, constrained, exceptions (when this record was written)
 
 The misses::
 

@@ -81,3 +81,18 @@ figures, before and after each session::
 
 Each session's router ended with the route's own 16 violations at lane 3's corner and no others, after 20
 passes. The CCLK miss that is left at SS is the path from ``scan_out[0]``'s lane to its port.
+
+The final stage and the GDS then ran on that database, and ``signoff run signoff/sheriff_rtm.toml --only
+parasitics,corners,slack,electrical -j 4`` on it (3,526 s) against route-7's own sign-off::
+
+    item                          route-7                                    with the repair
+    output setup at SS            -113.5 ps (scan_out[0])                    met (scan_out[0] +9.4 ps)
+    setup at SS                   met                                        -2.7 ps, one endpoint (u_hist.field_q[0]
+                                                                             to the register engine's rdata[0])
+    hold at FF, every mode        -18.5 ps, 124 endpoints                    met (+4.0 ps)
+    pins over the slew limit      18 at SS, 4 at TT, 3 at FF                 1 at SS (input20572/Y, 320.1 ps)
+
+The stage's own figures were within 15 ps of sign-off's on the scan output (-5.9 against +9.4 ps). The new
+setup miss runs from the histogram's field register, clocked from lane 4's tap at 724.1 ps (SS), through five
+buffers to the register engine; the stage repairs no setup. Clocks, routing and the other checks did not run
+on this copy.

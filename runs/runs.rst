@@ -206,10 +206,10 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-8
      - sheriff_rtm
-     - route-7's routed top with slew and hold repair in f200 and shift, fill, GDS
-     - repair stage: CCLK -5.9 at SS (scan_out[0])
-     - n/a
-     - 286 buffers more; repair stage +2.7 in shift, -1.9 in f200 at FF
+     - route-7's routed top with slew and hold repair in f200 and shift, fill, GDS, sign-off timing checks
+     - sign-off: -2.7 (one register path); repair stage CCLK -5.9 at SS (scan_out[0])
+     - -2.7 (sign-off)
+     - 286 buffers more; met at FF at sign-off (+4.0)
      - n/a
      - 16 (unchanged)
      - n/a

@@ -24,7 +24,8 @@ The design is not signed off. Route-7's top, built on route-7's lane with the la
 as matched trunks, was routed to GDS with 16 router violations in one corner between lanes 3 and 4 and signed
 off in groups without DRC and LVS. It misses setup on one lane scan output, hold at FF on 124 record merge
 registers and slew on 18 pins. A stage that repairs slew and hold on the routed database, timed on the
-extracted wires, took most of them on a copy of that layout (runs/route-8.rst). Route-8 rebuilt the lane
+extracted wires, took almost all of them on a copy of that layout: its timing checks leave setup short by
+2.7 ps on one path and one pin 0.1 ps over the slew limit (runs/route-8.rst). Route-8 rebuilt the lane
 from its clock stage with the clock leaves of the record slots split by position: every clock and slew item
 of its sign-off passes, and hold misses by 1.4 ps at FF on one endpoint. Figures that rest on the macros'
 typical-only views, at the top, are estimates.
@@ -56,12 +57,13 @@ typical-only views, at the top, are estimates.
 | Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 26.0 ps, 48.0 ps (route-7: 46.0 ps and 77.8 ps, behind record slot 3's split leaves) | route-8 sign-off |
 | Top global route | no overflow | 473 in 373 gcells after the stage's two sessions (429 in 351 in route-6) | route-7 |
 | Top detailed route | no violations | 16 after the pass limit (33) and a repair session that routed 167 nets again, all M6 shorts at lane 3's north-east corner on lane 4's response data nets (route-6: 18 in the same place) | route-7 |
-| Top sign-off, every check | SIGNOFF PASS | in four groups, without DRC and LVS: 20 checks pass (IR drop, power, placement, grid, macros, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners among them); slack, electrical, routing and levels open; clocks, sdc, constrained and exceptions had not finished when this was written | route-7 sign-off |
+| Top sign-off, every check | SIGNOFF PASS | in four groups, without DRC and LVS: 23 checks pass (clocks, IR drop, power, placement, grid, macros, equivalence, rtl, bench and gate-level runs, crossings, coverage, mutants, parasitics, corners, constrained, exceptions among them); slack, electrical, routing, levels and sdc (its two 'tool:' rows) open | route-7 sign-off |
 | Top timing at sign-off, SS / FF | no negative slack | output setup -113.5 ps on scan_out[0]; hold -18.5 ps at FF on 124 record merge registers in every mode (route-6: -18.3 ps and -4.7 ps; its -5.6 ps on exp_tready is gone) | route-7 sign-off |
 | Top routing check | clean | the 16 router violations and 8 shorts among them (route-5: clean) | route-7 sign-off |
 | Top static IR drop, lane + top | 2%, sum 3% | top 1.528%, lane 0.349%, sum 1.877% (ir_split.py); 266.4 mW with the eight lanes at their own run's figure and the macros' typical-only views, an estimate | route-7 sign-off |
 | Flat timing across the hierarchy, SS / FF | no negative slack | f200: setup -118.8 ps at SS (scan_out[0]), hold -32.3 / -35.1 ps on up to 3,137 descriptor inputs, -18.4 ps at FF on 140 record merge registers; f100: hold -20.6 / -21.3 ps; shift: hold -50.0 / -74.0 ps inside the lanes (route-6: -70.2, -80.7 and -185.6 ps) | flat_timing.py on route-7 |
 | Top slew | 320 ps | 18 pins over at SS, 4 at TT and 3 at FF, worst 635.4 ps at scan_out[0]'s port buffer (route-6: 20 at SS, worst 445.3 ps) | route-7 sign-off |
+| Top after slew and hold repair on the routed database | no negative slack, 320 ps | setup -2.7 ps at SS on one endpoint (the histogram's read path to the register engine), output setup and hold met in every mode, 1 pin at 320.1 ps at SS; timing checks only, on a copy of route-7's top with the f200 and shift sessions | route-8 (eco_repair.tcl of fd235f1) |
 
 The route-7 and route-8 figures come from [runs/route-7.rst](runs/route-7.rst) and
 [runs/route-8.rst](runs/route-8.rst); the earlier runs' figures come from their records listed in
@@ -88,7 +90,9 @@ Open, each with its figure in signoff/pending:
   failed on route-6's netlist in one of two runs (a 'tool:' row).
 - Route-7's top misses setup by 113.5 ps on scan_out[0], whose 500 um route to its port has a slew of 635 ps,
   and hold by 18.5 ps at FF on 124 record merge registers, whose stage 4 skid registers hang on lane 4's tap
-  of the CCLK trunk, 126 ps after stage 5's output registers; 18 pins are over the slew limit at SS. Its router
+  of the CCLK trunk, 126 ps after stage 5's output registers; 18 pins are over the slew limit at SS. The
+  repair stage, now in the top's chain, took these on a copy of the layout (f200 and shift sessions), which
+  then missed setup by 2.7 ps on one path and slew by 0.1 ps on one pin; its f100 session has not run. Its router
   left 16 shorts at lane 3's north-east corner, where both lanes' register chain pins meet under the histogram
   macro (route-6 left 18 there), which the routing check counts.
 - Flat timing on route-7 misses the descriptor inputs' hold by up to 35.1 ps (route-6: 80.7 ps), since the
