@@ -58,8 +58,9 @@ Slew and hold repair on the routed database
 A stage for the last misses (``flow/common/eco_repair.tcl``, fd235f1) extracts the routed wires, repairs slew
 and hold with both corners in one session a mode, legalizes only the new cells, and routes the changed nets
 with every other wire kept, so that the router checks the new wires against all the old ones (the ECO stage of
-eco-2 held them as special wires, which escaped the spacing rules). The procedures that it shares with that
-stage moved to ``flow/common/eco_timing.tcl``.
+eco-2 held them as special wires, which escaped the spacing rules). Its procedures are in
+``flow/common/eco_timing.tcl``. The ECO stage of eco-1 and eco-2 (``eco.tcl``, with ``eco_clock.tcl`` and the
+wire holding of ``eco_route.tcl``), which no make target ran, has since been removed.
 
 On route-8's lane the stage's own timing read -3.3 ps at FF on 3 endpoints in f200, and it added 8 hold
 buffers and 2 slew buffers. The router then stopped in its first pass on DRT-1231 (``u_table_pipe.data_b[53]``

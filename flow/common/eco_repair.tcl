@@ -34,9 +34,10 @@ dict for {name net} $changed {
 puts "flow: [dict size $changed] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_eco_repair_$mode.rpt
 
-# The router keeps every other wire and checks the new ones against them. It takes the access points saved
-# in the database for unchanged cells, and found none on a pin beside a new buffer (DRT-1231), so they
-# are all found afresh. Violations that it leaves stand in its report and in sign-off's routing check.
+# The router keeps every other wire and checks the new ones against them. The access points saved in the
+# database predate the new cells, so they are all found afresh. On route-8's lane the router still stopped on
+# DRT-1231 at a pin far from every change, and the lane does not run this stage. Violations that it leaves
+# stand in its report and in sign-off's routing check.
 if {[dict size $changed]} {
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point

@@ -1,4 +1,5 @@
-# the routed database in a session of one mode, with both repair corners
+# The routed database in a session of one mode, with both repair corners. clock_repair.tcl opens its
+# sessions with the same lines.
 proc open_mode_session {mode} {
   global repair_corners corner_extra_libs sdc min_layer max_layer
   set ::clock_tree_built 1
@@ -87,8 +88,9 @@ proc net_pin_lists {block} {
 }
 
 # Cells that the round left as they were are locked for the legalization, so that only new and resized
-# cells move. New cells keep a site free on either side: a hold buffer set against a register left the
-# router no access to the register's scan enable pin (DRT-1231).
+# cells move. New cells keep a site free on either side, so that they take no pin access from a neighbour.
+# That was tried against DRT-1231 on route-8's lane and did not cure it there, since the register that it
+# named had no new cell near it.
 proc legalize_changed {block cells_before} {
   set held {}
   set added {}
