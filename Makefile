@@ -53,6 +53,15 @@ global_route = FLOW_LEVEL=$(1) $(call stage,flow/common/global_route.tcl,$(2)/5_
 	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_FROM=5_1_global_route_f200 FLOW_TO=5_1_global_route \
 	  $(call stage,flow/common/global_route.tcl,$(2)/5_1_route_hold.log)
 
+# slew and hold repair on the routed database, a session a mode, each session's database kept
+ECO_FLOW := flow/common/eco_repair.tcl flow/common/eco_timing.tcl
+eco_repair = FLOW_LEVEL=$(1) FLOW_MODE=f200 FLOW_FROM=5_2_route FLOW_TO=5_route_eco_f200 \
+	  $(call stage,flow/common/eco_repair.tcl,$(2)/5_eco_f200.log) && \
+	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_FROM=5_route_eco_f200 FLOW_TO=5_route_eco_shift \
+	  $(call stage,flow/common/eco_repair.tcl,$(2)/5_eco_shift.log) && \
+	FLOW_LEVEL=$(1) FLOW_MODE=f100 FLOW_FROM=5_route_eco_shift FLOW_TO=5_route \
+	  $(call stage,flow/common/eco_repair.tcl,$(2)/5_eco_f100.log)
+
 # Stream the final DEF with the cells' layouts. KLayout finds the LEFs of its technology file relative
 # to the DEF's folder, so a run-time technology file is written beside it.
 gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
@@ -115,8 +124,12 @@ $(LANE)/4_cts.odb: $(LANE)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) 
 $(LANE)/5_1_global_route.odb: $(LANE)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
 	@$(call global_route,rtm_lane,$(LANE))
 
-$(LANE)/5_route.odb: $(LANE)/5_1_global_route.odb $(call src,flow/common/route.tcl) $(call src,$(LANE_FLOW))
+$(LANE)/5_2_route.odb: $(LANE)/5_1_global_route.odb $(call src,flow/common/route.tcl) $(call src,$(LANE_FLOW))
 	@FLOW_LEVEL=rtm_lane $(call stage,flow/common/route.tcl,$(LANE)/5_route.log)
+	@mv $(LANE)/5_route.odb $@
+
+$(LANE)/5_route.odb: $(LANE)/5_2_route.odb $(call src,$(ECO_FLOW)) $(call src,$(LANE_SDC)) $(call src,$(LANE_FLOW))
+	@$(call eco_repair,rtm_lane,$(LANE))
 
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: $(LANE)/5_route.odb \
     $(call src,flow/common/final.tcl) $(call src,$(LANE_FLOW))
@@ -177,22 +190,17 @@ $(TOP)/4_cts.odb: $(TOP)/4_1_cts.odb $(call src,flow/common/clock_repair.tcl) $(
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(call src,flow/common/global_route.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@$(call global_route,sheriff_rtm,$(TOP))
 
-# The nets of any violation that the router leaves are routed again in a session of their own, and slew and
-# hold are then repaired on the extracted wires, a session a mode. Each database before them is kept, since a
-# failed recipe deletes its target.
-ECO_FLOW := flow/common/eco_repair.tcl flow/common/eco_timing.tcl
-$(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(call src,flow/common/route.tcl flow/common/route_repair.tcl \
-    flow/common/eco_route.tcl $(ECO_FLOW)) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+# The nets of any violation that the router leaves are routed again in a session of their own. The first
+# database is kept beside the result.
+$(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb $(call src,flow/common/route.tcl flow/common/route_repair.tcl \
+    flow/common/eco_route.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/route.tcl,$(TOP)/5_route.log)
-	@cp $@ $(TOP)/5_route_first.odb
+	@cp $(TOP)/5_route.odb $(TOP)/5_route_first.odb
 	@FLOW_LEVEL=sheriff_rtm $(call stage,flow/common/route_repair.tcl,$(TOP)/5_route_repair.log)
-	@cp $@ $(TOP)/5_route_repaired.odb
-	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f200 FLOW_FROM=5_route_repaired FLOW_TO=5_route_eco_f200 \
-	  $(call stage,flow/common/eco_repair.tcl,$(TOP)/5_eco_f200.log)
-	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=shift FLOW_FROM=5_route_eco_f200 FLOW_TO=5_route_eco_shift \
-	  $(call stage,flow/common/eco_repair.tcl,$(TOP)/5_eco_shift.log)
-	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f100 FLOW_FROM=5_route_eco_shift FLOW_TO=5_route \
-	  $(call stage,flow/common/eco_repair.tcl,$(TOP)/5_eco_f100.log)
+	@mv $(TOP)/5_route.odb $@
+
+$(TOP)/5_route.odb: $(TOP)/5_2_route.odb $(call src,$(ECO_FLOW)) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@$(call eco_repair,sheriff_rtm,$(TOP))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb \
     $(call src,flow/common/final.tcl) $(call src,$(TOP_FLOW))

@@ -14,11 +14,25 @@ report_eco_timing $build_dir/eco_repair_before_$mode.txt $scenes
 
 set cells_before [cell_states $block]
 set pins_before [net_pin_lists $block]
+
+# Swaps come first and are timed on the extracted wires alone. With the placement estimate on, the nets of
+# each swapped cell went over to it, and a trial on route-8's lane read 8.4 ps short after its swaps where
+# the same swaps without it read 2.9 ps short.
+swap_for_hold 5 10
 global_route -start_incremental
 
-# With both corners in one session, hold reads up to 1 ps better than at sign-off, a corner a session.
-repair_design -slew_margin 5
-repair_timing -hold -hold_margin 3 -max_buffer_percent 1
+# The top's slew is repaired with a margin, since route-7's top read 18 pins over the limit at sign-off
+# after its own repair. Hold is repaired to 5 ps, since this session's reading and sign-off's, a corner a
+# session, have differed by up to 3.9 ps (route-9's lane, scan_in[4] in shift). New and changed nets are
+# timed on the placement estimate.
+# The lane takes no new cells: its ECO routes stopped on DRT-1231 three times in a row, each time on another
+# scan enable pin. Whatever the swaps leave there stands in the stage's report for sign-off to judge.
+if {$level ne "rtm_lane"} {
+  estimate_parasitics -placement
+  read_spef $build_dir/eco_repair_$mode.spef
+  repair_design -slew_margin 5
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+}
 stage_mark repair
 
 legalize_changed $block $cells_before
@@ -35,14 +49,42 @@ puts "flow: [dict size $changed] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_eco_repair_$mode.rpt
 
 # The router keeps every other wire and checks the new ones against them. The access points saved in the
-# database predate the new cells, so they are all found afresh. On route-8's lane the router still stopped on
-# DRT-1231 at a pin far from every change, and the lane does not run this stage. Violations that it leaves
-# stand in its report and in sign-off's routing check.
+# database predate the new cells, so they are all found afresh. On route-8's lane the router stopped in its
+# first pass on DRT-1231, a pin without access point on a net that no repair touched. Such a net then loses
+# its wires too and the router runs again, at most three times. Violations that it leaves stand in its
+# report and in sign-off's routing check.
 if {[dict size $changed]} {
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
+  for {set round 1} {1} {incr round} {
+    foreach point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+    }
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $build_dir/eco_repair_drc_$mode.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$round == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "flow: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "flow: $pin has no access point, net [$net getName] is routed again"
+    }
   }
-  detailed_route -output_drc $build_dir/eco_repair_drc_$mode.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
   puts "flow: [drt::detailed_route_num_drvs] router violations after the repair"
 }
 stage_mark route

@@ -13,8 +13,7 @@ proc open_mode_session {mode} {
 }
 
 # Extraction only annotates the database, and the timer left to itself sees no wires at all (27 ps of slew
-# where sign-off reads 361). It reads them back from a SPEF. The placement estimate beforehand serves the
-# nets that the round creates or changes.
+# where sign-off reads 361). It reads them back from a SPEF.
 # Extraction also rewrites every wire in order and drops the router's minimum-area patches, which gave the
 # saved rounds thousands of routing violations. It therefore works on copies, and the wires go back unchanged.
 proc read_routed_parasitics {file} {
@@ -41,7 +40,6 @@ proc read_routed_parasitics {file} {
     $wire attach $net
     $net setWireOrdered 0
   }
-  estimate_parasitics -placement
   read_spef $file
 }
 
@@ -63,8 +61,15 @@ proc report_eco_timing {file scenes} {
   close $out
 }
 
+# The kit's threshold-voltage flavours of a cell share one layout but for the implant layers, so a swap
+# between them keeps every pin and wire where it is.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} name
+  return $name
+}
+
 proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  return [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -137,4 +142,91 @@ proc changed_nets {block cells_before pins_before} {
     }
   }
   return $changed
+}
+
+# Hold misses go first to cells of the failing paths, each moved one flavour slower (SL to L, L to R) where
+# every setup path through it keeps the margin. Such a swap needs no routing, and the router stops on
+# DRT-1231 in the lane's ECO routes. What the swaps leave gets buffers.
+proc swap_for_hold {hold_margin setup_margin} {
+  set slower {SL L L R}
+  set swaps 0
+  set tried [dict create]
+  while {1} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $hold_margin]
+    # Path ends go stale when a cell changes, so each is read out before the first swap.
+    set paths [lmap end $ends {list [[$end path] pin] [$end slack] [[$end path] pins]}]
+    set progress 0
+    foreach path $paths {
+      if {[swap_on_path {*}$path $slower $hold_margin $setup_margin tried]} {
+        incr swaps
+        set progress 1
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts "flow: $swaps cells swapped to a slower flavour for hold"
+  return $swaps
+}
+
+# A slower register also needs more hold time at its own data inputs, which must keep the margin.
+proc register_inputs {name} {
+  if {[sta::find_pin $name/CLK] eq "NULL"} {
+    return {}
+  }
+  set pins {}
+  foreach input {D SI SE} {
+    set pin [sta::find_pin $name/$input]
+    if {$pin ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst_hold {pins} {
+  set worst 1.0
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+  }
+  return $worst
+}
+
+# data path cells from the endpoint back to the launching register, whose clock tree is left alone
+proc swap_on_path {endpoint slack pins slower hold_margin setup_margin tried_name} {
+  upvar $tried_name tried
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![dict exists $tried $name] && [regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
+      dict set tried $name 1
+      set target [get_lib_cells -quiet */$base[dict get $slower $flavour]]
+      if {[llength $target]} {
+        set inputs [register_inputs $name]
+        set before [worst_hold $inputs]
+        replace_cell $cell [lindex $target 0]
+        set after [worst_hold [list $endpoint]]
+        set setup [lindex [find_timing_paths -path_delay max -through $pin] 0]
+        if {$after > $slack && ($setup eq "" || [$setup slack] * 1e12 >= $setup_margin) &&
+            [worst_hold $inputs] >= min($before, $hold_margin * 1e-12)} {
+          puts "flow: $name $master to [get_name [lindex $target 0]]"
+          return 1
+        }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    if {[sta::find_pin $name/CLK] ne "NULL"} {
+      break
+    }
+  }
+  return 0
 }
