@@ -705,8 +705,10 @@ lane. Every signal pin of the macro lies on one vertical edge in M4, so R0 turns
 pins east, each facing a gap. In both orientations the read-data pins lie in the lowest 37 um of the macro,
 nearest the lane, the write data above them and the address, enables and clock at the north end. A pair is
 66.5 um wide, which leaves gaps of 49.5 um between pairs and 61.5 um over the clock channel. The histogram macro
-(33.25 x 46.8 um) stands in that middle gap, at the south end of the macro row, with its pins facing west toward
-the logic of ``u_hist``.
+(33.25 x 46.8 um) stands in that middle gap, halfway up the macro row, with its pins facing west toward the
+logic of ``u_hist``. Lane 3's east end and lane 4's west end lie under it, and their register chain, record and
+histogram pins need the 29 um below it. At the foot of the macro row it left those pins the 10 um row channel,
+and the router's shorts of route-6 and route-7 stood there.
 
 Top logic fills the gaps. The record chain stages sit near the north edge in the gap beside each lane's pair,
 the export stage at the middle of the north edge above the histogram macro, and the register port with its

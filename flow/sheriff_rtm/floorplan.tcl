@@ -115,10 +115,12 @@ dict for {lane pair} $tables {
   place_fixed [dict get $pair b] $x_b $macro_y MY
 }
 
-# histogram macro above the clock channel at the foot of the macro row, leaving the north middle to the
-# export stage
+# Histogram macro above the clock channel, halfway up the macro row. At the row's foot it left only the
+# 10 um row channel for the nets between lane 3's east end and lane 4's west end, which lie under it, and
+# route-6 and route-7 left 16 to 18 shorts at that corner. The export stage keeps the north middle above it.
 set hist_x [snap_near [expr {$channel_x + $clock_channel / 2 - $hist_width / 2}] $grid]
-set hist_y [snap_up [expr {$lane_y + $lane_height + $row_channel}] $macro_grid]
+set row_foot [expr {$lane_y + $lane_height + $row_channel}]
+set hist_y [snap_near [expr {($row_foot + $macro_y + $table_height - $hist_height) / 2}] $macro_grid]
 place_fixed $hist $hist_x $hist_y R0
 
 # Hold buffers for the macro inputs need room beside the pin edge. A soft blockage keeps the global
