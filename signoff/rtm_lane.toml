@@ -98,6 +98,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
 
+[[retimed]]
+registers = ["hashed_valid", "u_fifo_*.g_ptr_sync*.d", "u_table_pipe.r2_source", "u_table_pipe.u2_plan[13]",
+             "u_table_pipe.u2_plan[15]", "u_table_pipe.u2_plan[26]", "u_table_pipe.u2_plan[28]",
+             "u_parser_*.mid_pair_2[38]", "u_parser_*.mid_pair_2[46]", "u_parser_*.mid_pair_2[54]",
+             "u_parser_*.mid_pair_2[55]", "u_parser_*.mid_pair_2[60]", "u_parser_*.mid_pair_2[62]",
+             "u_parser_*.mid_pair_2[63]", "u_parser_*.mid_pair_4[18]", "u_parser_*.mid_pair_4[22]",
+             "u_parser_*.mid_pair_4[26]", "u_parser_*.mid_pair_4[27]"]
+reason = """synthesis merges registers of equal next state (the source select's four copies, each pointer's top \
+Gray and binary bits) and removes constant bits, and the check names the RTL's Gray pointer registers by the \
+synchronizer inputs that they drive, so none of these has a partner of its name in the final netlist"""
+
 [[crossing]]
 scheme = "reset"
 from = ["cclk_rst_n", "lclk_rst_n"]
