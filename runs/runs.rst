@@ -214,6 +214,38 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 16 (unchanged)
      - n/a
 
+   * - route-9
+     - rtm_lane
+     - route-8's routed lane with hold taken by cell swaps in the repair stage, fill, GDS, views, complete
+       sign-off
+     - sign-off: +21.1; repair stage CCLK +21.1
+     - 0 (sign-off)
+     - 15 cells swapped to a slower flavour; +4.0 at FF at sign-off (shift)
+     - 0
+     - 0 (no net routed again)
+     - 8,882 (with taps)
+
+   * - route-9
+     - sheriff_rtm
+     - route-8's repaired copy of route-7's top: DRC (a fifth of the windows), LVS, and the function, logic
+       and layout checks
+     - sign-off: -2.7 (route-8's timing checks)
+     - -2.7 (sign-off)
+     - met at FF at sign-off (+4.0)
+     - n/a
+     - DRC: 16 markers of M6.AUX.3; LVS: 2 supply shorts, all at lane 3's corner
+     - n/a
+
+   * - route-9
+     - sheriff_rtm
+     - floorplan trial (histogram macro halfway up the macro row) to global route, on route-8's lane views
+     - global route CCLK -87.8 (exp_tready to the export clock gate), LCLK_F +80.9
+     - -102.5 (global route)
+     - shift +9.9 at FF after the second session
+     - 450 in 365 gcells (1 at lane 3's corner, against 70)
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -245,5 +277,7 @@ Records
   trunks, routed and signed off in groups.
 - :doc:`route-8` the lane's clock leaves split by position, its timing sign-off, and slew and hold repair on
   the routed database, tried on the lane and on a copy of route-7's top.
+- :doc:`route-9` hold by cell swaps on the routed lane, the lane's complete sign-off, the histogram macro raised
+  off lane 3's corner, and DRC and LVS of the repaired route-7 top.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.
