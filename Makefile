@@ -10,6 +10,7 @@ export FLOW_THREADS
 export TMPDIR := /tmp
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+LANE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rtm_lane.json'))['files']))")
 # the clock library serves only the clock stages
 FLOW_LIB := $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl))
 
@@ -81,10 +82,10 @@ ci:
 	bash ci/ci.sh
 
 # synthesis
-$(LANE)/1_synth.v: $(call src,$(RTL)) $(call src,flow/synth/synth.tcl) $(call src,flow/lib/kit.tcl)
+$(LANE)/1_synth.v: $(call src,$(LANE_RTL)) $(call src,flow/synth/synth.tcl) $(call src,flow/lib/kit.tcl)
 	@mkdir -p $(LANE)
 	@echo "flow: rtm_lane synthesis"
-	@SYNTH_TOP=rtm_lane SYNTH_OUT_DIR=$(LANE) SYNTH_PERIOD_PS=888.889 SYNTH_FILES="$(RTL)" \
+	@SYNTH_TOP=rtm_lane SYNTH_OUT_DIR=$(LANE) SYNTH_PERIOD_PS=888.889 SYNTH_FILES="$(LANE_RTL)" \
 	  $(YOSYS) -c flow/synth/synth.tcl > $(LANE)/1_synth.log 2>&1 || { tail -40 $(LANE)/1_synth.log; exit 1; }
 
 $(TOP)/1_synth.v: $(call src,$(RTL)) $(call src,flow/synth/synth.tcl) $(call src,flow/lib/kit.tcl)
@@ -101,7 +102,9 @@ $(TOP)/synth_stats.txt: $(TOP)/1_synth.v
 $(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(TOP)/synth_stats.txt $(call src,flow/rtm_lane/floorplan.tcl) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/floorplan.tcl,$(LANE)/2_1_floorplan.log)
 
-$(LANE)/2_2_pdn.odb: $(LANE)/2_1_floorplan.odb $(call src,flow/rtm_lane/pdn.tcl) $(call src,$(LANE_FLOW))
+# The lane's outline is derived with the top's cell area, so a change of the top logic runs the lane's
+# floorplan again. The next stage follows the floorplan's content, so that an unchanged lane goes no further.
+$(LANE)/2_2_pdn.odb: $(call src,$(LANE)/2_1_floorplan.odb) $(call src,flow/rtm_lane/pdn.tcl) $(call src,$(LANE_FLOW))
 	@$(call stage,flow/rtm_lane/pdn.tcl,$(LANE)/2_2_pdn.log)
 
 $(LANE)/2_3_scan.odb: $(LANE)/2_2_pdn.odb $(call src,flow/rtm_lane/taps_scan.tcl) $(call src,$(LANE_FLOW))

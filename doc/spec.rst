@@ -637,9 +637,11 @@ change clock tree, so they need no lockup latch. Chains are stitched by the flow
 data synchronizers (``rtm_cell_sync``) are scanned like other registers, and the stitching never ends a chain on
 a synchronizer's first stage, so that the first stage drives only the second stage and the next scan input. The
 chain of lane ``k`` uses ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``, and the top uses ``scan_in[67:64]``
-and ``scan_out[67:64]``. Clock gates have their test enable tied to ``scan_en``. The top has 10 of them, on the
-histogram read data and on the output register of each record merge stage. ASAP7's scan flop has only a
-QN output, so chains invert between flops.
+and ``scan_out[67:64]``. Clock gates have their test enable tied to ``scan_en``. The top has 9 of them, on the
+histogram read data and on the output register of each lane's record merge stage. The export stage loads its
+output register by enable instead, because ``exp_tready`` would reach a gate's enable, which is timed to the
+gate's clock pin about 200 ps ahead of the registers that the port's budget counts from. ASAP7's scan flop has
+only a QN output, so chains invert between flops.
 
 The planned lane of about 15,000 flops, over 9,300 of them on the lane clock, fills its chains to 94%. The
 synthesized lane (place-3) has 14,958 scan flops and 18 registers left out:

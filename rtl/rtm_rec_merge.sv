@@ -72,7 +72,8 @@ module rtm_rec_merge (
   logic [WIDTH-1:0] out_data;
 
   rtm_rec_stage #(
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH),
+    .GATED (1'b0)
   ) u_export (
     .clk       (clk),
     .rst       (rst),

@@ -1,5 +1,6 @@
 module rtm_rec_stage #(
-  parameter int WIDTH = 243
+  parameter int WIDTH = 243,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -19,7 +20,6 @@ module rtm_rec_stage #(
   logic             up_take;
   logic             in_valid;
   logic             out_free;
-  logic             out_clk;
   logic             skid_valid;
   logic             skid_valid_next;
   logic [WIDTH-1:0] skid_data;
@@ -75,19 +75,36 @@ module rtm_rec_stage #(
 
   // a ready is high only while the skid register is empty, so the three
   // data selects are one-hot flops
-  rtm_cell_icg u_out_gate (
-    .clk     (clk),
-    .en      (out_free),
-    .test_en (test_en),
-    .gclk    (out_clk)
-  );
+  logic [WIDTH-1:0] next_data;
 
-  always_ff @(posedge out_clk) begin
-    out_data <= ({WIDTH{skid_valid}} & skid_data) | ({WIDTH{own_ready}} & own_data) | ({WIDTH{up_ready}} & up_data);
+  assign next_data = ({WIDTH{skid_valid}} & skid_data) | ({WIDTH{own_ready}} & own_data) | ({WIDTH{up_ready}} & up_data);
+
+  // A stage whose out_ready comes from a port loads its output register by enable. A clock gate's enable
+  // is timed to the gate's clock pin, which runs about 200 ps ahead of the registers that the port's
+  // budget counts from.
+  if (GATED) begin : g_gated
+    logic out_clk;
+
+    rtm_cell_icg u_out_gate (
+      .clk     (clk),
+      .en      (out_free),
+      .test_en (test_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data <= next_data;
+    end
+  end else begin : g_enabled
+    always_ff @(posedge clk) begin
+      if (out_free) begin
+        out_data <= next_data;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    skid_data <= ({WIDTH{skid_valid}} & skid_data) | ({WIDTH{own_ready}} & own_data) | ({WIDTH{up_ready}} & up_data);
+    skid_data <= next_data;
   end
 
 endmodule

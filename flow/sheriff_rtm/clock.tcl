@@ -250,12 +250,8 @@ dict for {group members} $groups {
     set gy [expr {$gy / $count}]
     $gate setLocation [dbu $gx] [dbu $gy]
     set name clock_gate[incr gates]
-    if {[string match u_rec_merge.u_export.* [$gate getName]]} {
-      set net [clock_buffer $name $driver $spur_x $spur_y $spur_net]
-    } else {
-      set half [expr {$gx < $center_x ? 0 : 1}]
-      set net [clock_buffer $name $driver [lindex $half_x $half] [expr {$channel_y - 1.0}] [lindex $side_nets $half]]
-    }
+    set half [expr {$gx < $center_x ? 0 : 1}]
+    set net [clock_buffer $name $driver [lindex $half_x $half] [expr {$channel_y - 1.0}] [lindex $side_nets $half]]
     [lindex $members 0] connect $net
     lappend branches [list $name $name gate]
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
