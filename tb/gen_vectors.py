@@ -1895,9 +1895,13 @@ def build_reset_sweep():
 
 # clock select
 
+SLOW_LCLK_F_PS = 80000
+SLOW_LCLK_S_PS = 160000
+
+
 def build_clock_switch():
     vectors = Vectors("clock_switch", 1111)
-    vectors.op("watchdog", 25000)
+    vectors.op("watchdog", 35000)
     prologue(vectors)
     models = [rtm.Lane(lane) for lane in range(LANES)]
     moving = (0, 1, 2, 3)
@@ -1961,6 +1965,22 @@ def build_clock_switch():
         check_counters(vectors, models[lane], lane,
                        names=("SEEN_0", "SEEN_1", "KEPT_0", "KEPT_1", "FRAMING", "PROCESSED", "SAMPLES"))
     vectors.op("exported")
+
+    # Both lane clocks are slowed to 80 and 160 ns here, so that STATUS, read every 60 to 70 ns, shows the
+    # gap of at least 1.5 LCLK_F cycles between the LCLK_S enable falling and the LCLK_F enable rising.
+    vectors.case("switch_order")
+    vectors.op("laneperiods", SLOW_LCLK_F_PS, SLOW_LCLK_S_PS)
+    for lane in range(LANES):
+        vectors.op("wr", lane_reg(lane, "CTRL"), 1)
+        vectors.op("lanemode", lane, 1)
+    for lane in range(LANES):
+        vectors.op("poll", lane_reg(lane, "STATUS"), 0xF, 0xF, 4000)
+    for lane in range(LANES):
+        vectors.op("wr", lane_reg(lane, "CTRL"), 0)
+        vectors.op("lanemode", lane, 0)
+        vectors.op("pollvia", lane_reg(lane, "STATUS"), 0x3, 0x2, 0x0, 4000)
+        vectors.op("poll", lane_reg(lane, "STATUS"), 0xF, 0xE, 1000)
+    vectors.op("laneperiods", 0, 0)
     return finish(vectors)
 
 

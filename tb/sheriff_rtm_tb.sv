@@ -23,8 +23,10 @@ module sheriff_rtm_tb;
   logic rclk = 1'b0;
   logic sclk = 1'b0;
   real cclk_period = 0.888889;
-  real lclk_f_period = 1.0;
-  real lclk_s_period = 1.551515;
+  localparam real LCLK_F_NOMINAL = 1.0;
+  localparam real LCLK_S_NOMINAL = 1.551515;
+  real lclk_f_period = LCLK_F_NOMINAL;
+  real lclk_s_period = LCLK_S_NOMINAL;
   real rclk_period = 10.0;
   real sclk_period = 10.0;
   real cclk_phase;
@@ -970,6 +972,10 @@ module sheriff_rtm_tb;
                            arg[1][31:0], arg[2][31:0]));
         end
         "lanemode": lane_clock[arg[0][2:0]] = int'(arg[1][1:0]);
+        "laneperiods": begin
+          lclk_f_period = (arg[0] == 0) ? LCLK_F_NOMINAL : real'(arg[0]) / 1000.0;
+          lclk_s_period = (arg[1] == 0) ? LCLK_S_NOMINAL : real'(arg[1]) / 1000.0;
+        end
         "testmode": set_test_mode(arg[0][0]);
         "wr": reg_write(arg[0][15:0], arg[1][31:0]);
         "rd": begin
@@ -983,6 +989,23 @@ module sheriff_rtm_tb;
           if (!reg_aborted && (value < arg[1][31:0] || value > arg[2][31:0]))
             fail($sformatf("register 0x%04h read %0d, expected %0d to %0d", arg[0][15:0], value, arg[1][31:0],
                            arg[2][31:0]));
+        end
+        "pollvia": begin
+          realtime limit;
+          logic passed;
+          limit = $realtime + real'(extra);
+          passed = 1'b0;
+          do begin
+            reg_read(arg[0][15:0], value);
+            if (((value ^ arg[3][31:0]) & arg[1][31:0]) == '0)
+              passed = 1'b1;
+          end while (((value ^ arg[2][31:0]) & arg[1][31:0]) != '0 && $realtime < limit);
+          if (((value ^ arg[2][31:0]) & arg[1][31:0]) != '0)
+            fail($sformatf("register 0x%04h stays %08h, waiting for %08h under mask %08h", arg[0][15:0], value,
+                           arg[2][31:0], arg[1][31:0]));
+          else if (!passed)
+            fail($sformatf("register 0x%04h reached %08h without reading %08h under mask %08h", arg[0][15:0],
+                           arg[2][31:0], arg[3][31:0], arg[1][31:0]));
         end
         "poll": begin
           realtime limit;
