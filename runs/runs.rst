@@ -246,6 +246,29 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - n/a
      - n/a
 
+   * - route-10
+     - rtm_lane
+     - route-9's lane again in a complete sign-off run, with the bench's switch-order case and the export
+       stage without its clock gate among its inputs
+     - sign-off: +21.1
+     - 0 (sign-off)
+     - +4.8 at FF (f200, f100), +4.0 (shift)
+     - 0
+     - 0
+     - 8,882 (with taps)
+
+   * - route-10
+     - sheriff_rtm
+     - from synthesis (export stage without clock gate) on route-9's lane and the raised histogram macro,
+       routed, repair stage in all three modes, fill, GDS, sign-off in groups
+     - sign-off: -60.1 (exp_tready to the export register enables); global route CCLK +5.5, LCLK_F +31.2
+     - -9,089 (sign-off)
+     - met at sign-off, +6.8 at FF (f200, f100), +1.5 (shift); 50 hold buffers and 188 swaps in the repair
+       stage
+     - 376 in 295 gcells
+     - 0 (14,963 after the first pass); LVS and routing clean
+     - 5,287.7 top cells (with taps), 46,244.1 macros
+
 Records
 -------
 
@@ -279,5 +302,7 @@ Records
   the routed database, tried on the lane and on a copy of route-7's top.
 - :doc:`route-9` hold by cell swaps on the routed lane, the lane's complete sign-off, the histogram macro raised
   off lane 3's corner, and DRC and LVS of the repaired route-7 top.
+- :doc:`route-10` the export stage without its clock gate, the top rebuilt on route-9's lane with the raised
+  histogram macro and routed clean, its sign-off in groups, and the setup miss on exp_tready.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.
