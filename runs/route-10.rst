@@ -128,7 +128,22 @@ passes with 101 control outputs; ir_split.py gives 1.529% at the top, 0.352% in 
 utilization.py gives 48.9% at the top (a miss against 52%) and 62.4% in the lane; slvt_share.py gives 6.5% of
 408,602 cells.
 
-Not finished when this record was written: the timing group's clocks, sdc, constrained and exceptions
-checks (still running after 90 minutes, as on route-9's copy), DRC (at 3 jobs), and flat_timing.py and
-clock_tree.py on the new sign-off folders. The sdc check's two 'tool:' rows were therefore not tried again.
-Their figures in signoff/pending stay route-7's.
+flat_timing.py and clock_tree.py ran on the lane's complete run and the top's timing folder, beside the other
+runs. Their FF sessions of f200 (both scripts) and f100 (flat timing) were killed with signal 9 and did not
+time, so those items fail::
+
+    flat timing    f200 SS   setup -66.8 ps (exp_tready), hold -33.2 ps
+                   f100 SS   setup -66.8 ps, hold -41.7 ps
+                   shift     hold -163.7 ps at SS, -153.6 ps at FF, about 630 endpoints, worst
+                             u_fifo_0.rd_gray[3] to u_fifo_0.g_ptr_sync[3].u_rd_to_wr.u_cell_0/D in lane 0
+    clock trees    CCLK      skew 140.6 ps at SS (113.1 at FF in f100), insertion 789.7 ps at SS
+                   LCLK_F    insertion 900.5 to 941.1 ps at SS, skew within a lane 41.8 ps
+                   LCLK_S    insertion 878.7 to 939.8 ps at SS
+
+The flat shift session applies none of the lane's 31 constraint commands under the lanes, and its worst path
+is a crossing's synchronizer input, so the shift figure needs a look at what the lane's own shift constraints
+exclude before it is taken as a miss. Route-7 read -50.0 and -74.0 ps there.
+
+Not finished when this record was written: the timing group's clocks, sdc, constrained and exceptions checks
+(still running after 110 minutes, as on route-9's copy) and DRC (at 3 jobs). The sdc check's two 'tool:'
+rows were therefore not tried again.

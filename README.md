@@ -42,8 +42,8 @@ hold is met in every mode. Figures that rest on the macros' typical-only views, 
 | Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
 | Lane timing at global route, SS / FF | no negative slack | CCLK +40.1, LCLK_F +78.1, LCLK_S +558.0 / CCLK +209.5 ps; shift hold +16.5 / +10.0 ps | route-8 |
 | Top timing at global route, SS / FF | no negative slack | CCLK +5.5, LCLK_F +31.2 / CCLK +180.6, LCLK_F +101.2 ps; shift hold +25.9 / +3.5 ps after the second session | route-10 (global-route parasitics) |
-| CCLK skew and insertion on a routed layout, SS | 100 ps, 595 ps | skew 186.8 ps over the block (133.6 at FF), insertion 762.9 ps; top registers 625.8 to 739.5 ps, macros 576.0 to 666.7, lanes 0 to 3 637.7 to 730.8, lanes 4 to 7 679.1 to 762.9 (route-6: skew 140.8 ps) | clock_tree.py on route-7 |
-| Lane clocks on a routed layout, SS | 80 ps skew, 714 ps insertion | skew within a lane 47.9 ps; insertion 891.8 to 940.1 ps (LCLK_F) and 914.1 to 937.4 ps (LCLK_S) over the eight lanes, a spread of 48 ps against route-6's 131 | clock_tree.py on route-7 |
+| CCLK skew and insertion on a routed layout, SS | 100 ps, 595 ps | skew 140.6 ps over the block (113.1 at FF), insertion 789.7 ps; top registers 706.7 to 783.8 ps, macros 649.1 to 722.9, lanes 700.3 to 789.7 (route-7: skew 186.8 ps, insertion 762.9 ps) | clock_tree.py on route-10 |
+| Lane clocks on a routed layout, SS | 80 ps skew, 714 ps insertion | skew within a lane 41.8 ps; insertion 900.5 to 941.1 ps (LCLK_F) and 878.7 to 939.8 ps (LCLK_S) over the eight lanes | clock_tree.py on route-10 |
 | SLVT share | at most 28% | 6.5% of 408,602 cells (routed lane and top, eight lanes counted) | slvt_share.py on route-10 |
 | Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990, restitched by clock leaf after the tree; the shift simulation, with the descriptors changing at random, passes 8 of 8 chains on route-9's lane netlist, and 68 of 68 on route-10's top with its lanes | scan_shift.py on route-9 (lane) and route-10 (top) |
 | Four-state check | no control output unknown after reset | pass with 8 outputs on route-9's lane netlist, and with 101 outputs on route-10's top | four_state.py on route-9 (lane) and route-10 (top) |
@@ -61,7 +61,7 @@ hold is met in every mode. Figures that rest on the macros' typical-only views, 
 | Top routing check | clean | clean (route-7: 16 router violations, 8 shorts) | route-10 sign-off |
 | Top DRC and LVS | no violation | LVS clean (route-7's repaired copy: 2 supply shorts at lane 3's corner); DRC not finished on route-10 (route-7's copy: 16 markers of M6.AUX.3 at lane 3's corner on a fifth of the windows) | route-10 sign-off; route-9 |
 | Top static IR drop, lane + top | 2%, sum 3% | top 1.529%, lane 0.352%, sum 1.882% (ir_split.py); 266.3 mW with the eight lanes at their own run's figure and the macros' typical-only views, an estimate | route-10 sign-off |
-| Flat timing across the hierarchy, SS / FF | no negative slack | f200: setup -118.8 ps at SS (scan_out[0]), hold -32.3 / -35.1 ps on up to 3,137 descriptor inputs, -18.4 ps at FF on 140 record merge registers; f100: hold -20.6 / -21.3 ps; shift: hold -50.0 / -74.0 ps inside the lanes (route-6: -70.2, -80.7 and -185.6 ps) | flat_timing.py on route-7 |
+| Flat timing across the hierarchy, SS / FF | no negative slack | f200 and f100 at SS: setup -66.8 ps (exp_tready), hold -33.2 / -41.7 ps; shift: hold -163.7 / -153.6 ps inside the lanes, worst on a FIFO pointer synchronizer with the lane's own constraints left out; the FF sessions of f200 and f100 were killed beside other runs (route-7: shift -50.0 / -74.0 ps) | flat_timing.py on route-10 |
 | Top slew | 320 ps | 1 pin over at SS in every mode, 349.1 ps at scan_in[42]'s input buffer (route-7: 18 at SS, worst 635.4 ps) | route-10 sign-off |
 | Top repair stage on the routed database | no negative slack, 320 ps | f200: 62 cells swapped, 15 buffers; shift: 125 swapped, 48 hold buffers; f100: 1 swapped; 0 router violations after each session; hold at FF from -8.9 ps (f200) and -37.1 ps (shift) to +4.7 and +1.4 ps in the stage's own timing | route-10 |
 
@@ -95,15 +95,16 @@ Open, each with its figure in signoff/pending:
   repairs slew and hold only. It also swapped lane 4's LCLK_F trunk buffer, since its walk along a path
   launched in a lane goes on into the lane's clock, and it does not check slew after a swap. One pin at SS is
   29.1 ps over the slew limit. DRC of route-10's top, and its clocks, sdc, constrained and exceptions checks,
-  had not reported when this was written.
-- Flat timing on route-7 misses the descriptor inputs' hold by up to 35.1 ps (route-6: 80.7 ps), since the
-  lanes' LCLK_F and LCLK_S arrivals still spread over 48 ps with the matched trunks, and shift hold by up to
-  74.0 ps inside the lanes (route-6: 185.6 ps). Setup on scan_out[0] and hold on the record merge registers
-  miss as at sign-off.
-- The clock trees miss their insertion targets: CCLK reaches the registers of route-7 at up to 762.9 ps at SS
-  against 595 ps, with 186.8 ps of skew against 100 (lanes 4 to 7 about 40 ps after lanes 0 to 3), and the
-  lane clocks reach theirs at 892 to 940 ps against 714 ps, of which the lane's own mean arrival behind its
-  mux is 429.8 ps (route-8's view, SS).
+  had not reported when this was written. Flat timing in shift reads -163.7 ps of hold inside the lanes, on a
+  FIFO pointer synchronizer with the lane's own constraints left out of the flat session, which needs a look
+  before it is taken as a miss.
+- Flat timing on route-10 misses hold at SS by up to 33.2 ps in f200 and 41.7 ps in f100 (route-7, on the
+  descriptor inputs: 35.1 ps at FF); its FF sessions were killed beside other runs.
+- The clock trees miss their insertion targets: CCLK reaches the registers of route-10 at up to 789.7 ps at SS
+  against 595 ps, with 140.6 ps of skew against 100 (route-7: 186.8 ps), and the lane clocks reach theirs at
+  879 to 941 ps against 714 ps, of which the lane's own mean arrival behind its mux is 429.8 ps (route-8's
+  view, SS). The top's branch target (646.9 ps at placement) was set by one record merge stage's gate branch,
+  about 59 ps after the lanes.
 - The sign-off command cannot see registers behind a hardened block's timing view, so at the top it offers only
   the ideal clock edge as the reference for the descriptor inputs and the lanes' lane-clock scan outputs. The
   SDC counts them from each lane's clock pin plus the lane's measured mean arrival, which the command's sdc check
