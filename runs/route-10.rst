@@ -27,7 +27,7 @@ show the LCLK_S enable low and the mux not settled at least once before it settl
 least 1.5 LCLK_F cycles in which neither source runs. It catches mutant 18 of the top's all-modules draw (the
 second stage of lane 0's LCLK_F enable synchronizer with its clock stuck at 1), which at the real clock rates
 only moved STATUS[1] a few nanoseconds. The run grew from 11 to 17 us of simulated time. The top's mutants
-check then caught 27 of 30, one was proved to change no output, and 11, 21 and 25 survive (below).
+check then caught 27 of 30, one was proved to change no output, and 11, 21 and 25 survive, for the reasons in the README's open list.
 
 Since the lane is tested through the top's bench, the lane's complete run of route-9 named the old bench and
 export stage among its inputs. ``signoff run signoff/rtm_lane.toml -j 6 --record`` was run again on the same
@@ -51,9 +51,9 @@ Top build
     repair, shift session     cells swapped, hold buffers, nets routed again  -                  125, 48, 396
     repair, f100 session      cells swapped, nets routed again                -                  1, 0
 
-Of the 352 gcells of overflow after the first session, 208 lie west of the histogram macro and at lane 3's
-table b (x 450 to 500 um, y 100 to 150 um), where the trial had put them. The router cleared them: its count
-fell to 7 by the eighth pass and to 0 at the last, and the repair sessions left 0 after each of their routes.
+Of the first session's overflow of 352, 208 lies west of the histogram macro and at lane 3's table b (x 450 to
+500 um, y 100 to 150 um), where the trial had put it. The router cleared that region: its count fell to 7 by
+the eighth pass and to 0 at the last, and the repair sessions left 0 after each of their routes.
 
 The repair stage's own timing on the extracted wires, both corners in one session::
 
@@ -129,8 +129,8 @@ utilization.py gives 48.9% at the top (a miss against 52%) and 62.4% in the lane
 408,602 cells.
 
 flat_timing.py and clock_tree.py ran on the lane's complete run and the top's timing folder, beside the other
-runs. Their FF sessions of f200 (both scripts) and f100 (flat timing) were killed with signal 9 and did not
-time, so those items fail::
+runs. Their FF sessions of f200 (both scripts) and f100 (flat timing) were killed by the out-of-memory
+killer (about 8 GB each, in the kernel log) and did not time, so those items fail::
 
     flat timing    f200 SS   setup -66.8 ps (exp_tready), hold -33.2 ps
                    f100 SS   setup -66.8 ps, hold -41.7 ps

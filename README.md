@@ -63,7 +63,7 @@ hold is met in every mode. Figures that rest on the macros' typical-only views, 
 | Top static IR drop, lane + top | 2%, sum 3% | top 1.529%, lane 0.352%, sum 1.882% (ir_split.py); 266.3 mW with the eight lanes at their own run's figure and the macros' typical-only views, an estimate | route-10 sign-off |
 | Flat timing across the hierarchy, SS / FF | no negative slack | f200 and f100 at SS: setup -66.8 ps (exp_tready), hold -33.2 / -41.7 ps; shift: hold -163.7 / -153.6 ps inside the lanes, worst on a FIFO pointer synchronizer with the lane's own constraints left out; the FF sessions of f200 and f100 were killed beside other runs (route-7: shift -50.0 / -74.0 ps) | flat_timing.py on route-10 |
 | Top slew | 320 ps | 1 pin over at SS in every mode, 349.1 ps at scan_in[42]'s input buffer (route-7: 18 at SS, worst 635.4 ps) | route-10 sign-off |
-| Top repair stage on the routed database | no negative slack, 320 ps | f200: 62 cells swapped, 15 buffers; shift: 125 swapped, 48 hold buffers; f100: 1 swapped; 0 router violations after each session; hold at FF from -8.9 ps (f200) and -37.1 ps (shift) to +4.7 and +1.4 ps in the stage's own timing | route-10 |
+| Top repair stage on the routed database | no negative slack, 320 ps | setup -78.6 ps at SS before and after (the stage repairs no setup); f200: 62 cells swapped, 15 buffers; shift: 125 swapped, 48 hold buffers; f100: 1 swapped; 0 router violations after each session; hold at FF from -8.9 ps (f200) and -37.1 ps (shift) to +4.7 and +1.4 ps in the stage's own timing | route-10 |
 
 The route-7 to route-10 figures come from [runs/route-7.rst](runs/route-7.rst),
 [runs/route-8.rst](runs/route-8.rst), [runs/route-9.rst](runs/route-9.rst) and
@@ -81,25 +81,22 @@ table, the reference model and its tests, the RTL of both levels at full size, t
 runs in the lane and 12 at the top, passing, with mutants caught above the bar and coverage above 90%, both in
 CI), the constraints of both levels in f200, f100 and shift, the sign-off configurations (`signoff lock`
 clean), the flow from synthesis through clock trees, repair in each mode, global and detailed routing, slew
-and hold repair on the routed database (cell swaps, run on the lane, and buffers, run on a copy of route-7's
-top), fill, GDS and the hand-off views, and the project's own checks (scan shift, four-state, clock switch,
+and hold repair on the routed database (cell swaps and buffers, run on both levels in route-10), fill, GDS and the hand-off views, and the project's own checks (scan shift, four-state, clock switch,
 flat timing, clock trees, utilization, SLVT share and IR split), each seen to fail on its kept bad case.
 Route-9's lane is signed off at its own level.
 
 Open, each with its figure in signoff/pending:
 
-- Route-10's top misses setup by 60.1 ps at SS on exp_tready to the export register's enables. The input
-  delay counts from the late arrival of the register nearest the block's mean CCLK arrival (760.5 ps), the
-  capturing registers are clocked 648.2 ps early, and five hold buffers on the port's net add 143.9 ps at SS
-  that hold at FF no longer needs in full (+88.0 ps in f200 and +65.7 ps in shift with them). The repair stage
-  repairs slew and hold only. It also swapped lane 4's LCLK_F trunk buffer, since its walk along a path
-  launched in a lane goes on into the lane's clock, and it does not check slew after a swap. One pin at SS is
-  29.1 ps over the slew limit. DRC of route-10's top, and its clocks, sdc, constrained and exceptions checks,
-  had not reported when this was written. Flat timing in shift reads -163.7 ps of hold inside the lanes, on a
-  FIFO pointer synchronizer with the lane's own constraints left out of the flat session, which needs a look
-  before it is taken as a miss.
+- Route-10's top misses setup by 60.1 ps at SS on exp_tready to the export register's enables, mostly through
+  five hold buffers on the port's net that hold at FF no longer needs in full (runs/route-10.rst, Setup on
+  exp_tready). The repair stage repairs slew and hold only. It also swapped lane 4's LCLK_F trunk buffer,
+  since its walk along a path launched in a lane goes on into the lane's clock, and it does not check slew
+  after a swap. One pin at SS is 29.1 ps over the slew limit. DRC of route-10's top, and its clocks, sdc,
+  constrained and exceptions checks, had not reported when this was written.
 - Flat timing on route-10 misses hold at SS by up to 33.2 ps in f200 and 41.7 ps in f100 (route-7, on the
-  descriptor inputs: 35.1 ps at FF); its FF sessions were killed beside other runs.
+  descriptor inputs: 35.1 ps at FF), and its FF sessions of f200 and f100 were killed beside other runs. In
+  shift it reads -163.7 ps of hold inside the lanes, on a FIFO pointer synchronizer, with the lane's own
+  constraints left out of the flat session, which needs a look before it is taken as a miss.
 - The clock trees miss their insertion targets: CCLK reaches the registers of route-10 at up to 789.7 ps at SS
   against 595 ps, with 140.6 ps of skew against 100 (route-7: 186.8 ps), and the lane clocks reach theirs at
   879 to 941 ps against 714 ps, of which the lane's own mean arrival behind its mux is 429.8 ps (route-8's
