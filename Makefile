@@ -168,8 +168,9 @@ lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-abstract: $(LANE_VIEWS)
 lane: lane-final lane-abstract
 
-# top, with the placed lane as a block
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEWS) $(call src,flow/sheriff_rtm/floorplan.tcl) $(call src,$(TOP_FLOW))
+# Top, with the placed lane as a block. The top follows the content of the lane's views, so that a lane
+# rebuilt to the same views goes no further.
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(call src,$(LANE_VIEWS)) $(call src,flow/sheriff_rtm/floorplan.tcl) $(call src,$(TOP_FLOW))
 	@$(call stage,flow/sheriff_rtm/floorplan.tcl,$(TOP)/2_1_floorplan.log)
 
 $(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb $(call src,flow/sheriff_rtm/pdn.tcl) $(call src,$(TOP_FLOW))

@@ -18,7 +18,8 @@ set pins_before [net_pin_lists $block]
 # Swaps come first and are timed on the extracted wires alone. With the placement estimate on, the nets of
 # each swapped cell went over to it, and a trial on route-8's lane read 8.4 ps short after its swaps where
 # the same swaps without it read 2.9 ps short.
-swap_for_hold 5 10
+swap_for_hold 5 10 5
+upsize_for_slew 5 5
 global_route -start_incremental
 
 # The top's slew is repaired with a margin, since route-7's top read 18 pins over the limit at sign-off
@@ -30,6 +31,13 @@ global_route -start_incremental
 if {$level ne "rtm_lane"} {
   estimate_parasitics -placement
   read_spef $build_dir/eco_repair_$mode.spef
+
+  # Hold buffers come off setup misses in f200 only, keeping the global route's hold margin, because the
+  # shift session that follows repairs hold again and the scan clock's budgets read about 22 ps tighter on
+  # route-10's top ports. Removed in f100 too, they would go unchecked in shift.
+  if {$mode eq "f200"} {
+    remove_hold_buffers 10 $hold_margin
+  }
   repair_design -slew_margin 5
   repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 }

@@ -121,12 +121,17 @@ proc legalize_changed {block cells_before} {
   check_placement -verbose
 }
 
-# signal nets whose pins changed or moved, or that touch a new or changed cell
+# Signal nets whose pins changed or moved, or that touch a new or changed cell. A net that a round made
+# afresh under an old name (a buffer put back) has the same pins and no wire.
 proc changed_nets {block cells_before pins_before} {
   set changed [dict create]
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] ||
+        ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
       dict set changed $name $net
     }
   }
@@ -145,9 +150,10 @@ proc changed_nets {block cells_before pins_before} {
 }
 
 # Hold misses go first to cells of the failing paths, each moved one flavour slower (SL to L, L to R) where
-# every setup path through it keeps the margin. Such a swap needs no routing, and the router stops on
+# every setup path through it keeps the margin and its output nets' slew stays below the limit less the slew
+# margin, or no worse than it was. Such a swap needs no routing, and the router stops on
 # DRT-1231 in the lane's ECO routes. What the swaps leave gets buffers.
-proc swap_for_hold {hold_margin setup_margin} {
+proc swap_for_hold {hold_margin setup_margin slew_margin} {
   set slower {SL L L R}
   set swaps 0
   set tried [dict create]
@@ -158,7 +164,7 @@ proc swap_for_hold {hold_margin setup_margin} {
     set paths [lmap end $ends {list [[$end path] pin] [$end slack] [[$end path] pins]}]
     set progress 0
     foreach path $paths {
-      if {[swap_on_path {*}$path $slower $hold_margin $setup_margin tried]} {
+      if {[swap_on_path {*}$path $slower $hold_margin $setup_margin $slew_margin tried]} {
         incr swaps
         set progress 1
       }
@@ -197,8 +203,31 @@ proc worst_hold {pins} {
   return $worst
 }
 
-# data path cells from the endpoint back to the launching register, whose clock tree is left alone
-proc swap_on_path {endpoint slack pins slower hold_margin setup_margin tried_name} {
+# highest slew over limit on the cell's output nets
+proc slew_ratio {cell} {
+  set file [file join $::build_dir slew_check.txt]
+  set ratio 0.0
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    report_check_types -max_slew -net $net -no_line_splits > $file
+    set in [open $file]
+    set text [read $in]
+    close $in
+    foreach {line limit slew} [regexp -all -inline -line {^\S+\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\((?:MET|VIOLATED)\)} $text] {
+      set ratio [expr {max($ratio, $slew / $limit)}]
+    }
+  }
+  file delete $file
+  return $ratio
+}
+
+# Data path cells from the endpoint back to the launching register, whose clock tree is left alone. The walk
+# also stops at a lane or a macro, whose clock pin is not named CLK, since the cells before it drive their
+# clocks (route-10's top had a lane's LCLK_F trunk buffer swapped).
+proc swap_on_path {endpoint slack pins slower hold_margin setup_margin slew_margin tried_name} {
   upvar $tried_name tried
   foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
@@ -213,20 +242,185 @@ proc swap_on_path {endpoint slack pins slower hold_margin setup_margin tried_nam
       if {[llength $target]} {
         set inputs [register_inputs $name]
         set before [worst_hold $inputs]
+        set slew [slew_ratio $cell]
         replace_cell $cell [lindex $target 0]
         set after [worst_hold [list $endpoint]]
         set setup [lindex [find_timing_paths -path_delay max -through $pin] 0]
         if {$after > $slack && ($setup eq "" || [$setup slack] * 1e12 >= $setup_margin) &&
-            [worst_hold $inputs] >= min($before, $hold_margin * 1e-12)} {
+            [worst_hold $inputs] >= min($before, $hold_margin * 1e-12) && [slew_ratio $cell] <= max($slew, 1.0 - $slew_margin / 100.0)} {
           puts "flow: $name $master to [get_name [lindex $target 0]]"
           return 1
         }
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
       }
     }
-    if {[sta::find_pin $name/CLK] ne "NULL"} {
+    if {[sta::find_pin $name/CLK] ne "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       break
     }
   }
   return 0
+}
+
+# Hold buffers of earlier repairs on paths that now miss setup are taken off one at a time, where hold
+# through the buffer's loads keeps the margin without it; otherwise the buffer is put back as it was.
+# Route-10's top left five on exp_tready (143.9 ps at SS) with 88.0 ps of hold slack at FF in f200.
+proc remove_hold_buffers {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set removed 0
+  set tried [dict create]
+  while {1} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $setup_margin]
+    set names {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set cell [$pin instance]
+        set name [get_full_name $cell]
+        if {[regexp {^hold[0-9]+$} $name] && ![dict exists $tried $name] && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+    if {![llength $names]} {
+      break
+    }
+    foreach name $names {
+      dict set tried $name 1
+      set inst [$block findInst $name]
+      set undo [remove_buffer $inst]
+      if {$undo eq ""} {
+        continue
+      }
+      if {[worst_hold_through [lindex $undo 5]] >= $hold_margin * 1e-12} {
+        puts "flow: hold buffer $name removed"
+        incr removed
+      } else {
+        restore_buffer $undo
+      }
+    }
+  }
+  puts "flow: $removed hold buffers removed"
+  return $removed
+}
+
+proc worst_hold_through {loads} {
+  set worst 1.0
+  foreach load $loads {
+    set pin [sta::find_pin [join $load /]]
+    if {$pin eq "NULL"} {
+      error "flow: no pin [join $load /] in the timing graph"
+    }
+    set path [lindex [find_timing_paths -path_delay min -through $pin] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+  }
+  return $worst
+}
+
+# a buffer's loads moved to its input net; the list returned puts it back
+proc remove_buffer {inst} {
+  set master [$inst getMaster]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]] || [$in isSpecial] || [$out isSpecial]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      $iterm connect $in
+    }
+  }
+  set undo [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$out getName] $loads $in]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  return $undo
+}
+
+proc restore_buffer {undo} {
+  lassign $undo name master location orient out_name loads in
+  set block [ord::get_db_block]
+  set out [odb::dbNet_create $block $out_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in
+  [$inst findITerm Y] connect $out
+  foreach load $loads {
+    set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+    $iterm disconnect
+    $iterm connect $out
+  }
+}
+
+# Drivers over the slew limit on the extracted wires are sized up among the kit's buffers and inverters of
+# their flavour, to the first size that brings their nets under the limit less the margin, where hold
+# through them keeps its margin. repair_design judges a net on the placement estimate, which read route-10's
+# scan_in[42] input buffer under the limit where its routed net gave 349 ps at SS.
+proc upsize_for_slew {hold_margin slew_margin} {
+  set sizes [dict create BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {xp33 xp67 1 2 3 4 5 6 8 11 13}]
+  set file [file join $::build_dir slew_violators.txt]
+  report_check_types -max_slew -violators -no_line_splits > $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  file delete $file
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $text] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "flow: no pin or port $name in the timing graph"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [$driver instance]
+      if {[get_full_name $cell] ni $drivers} {
+        lappend drivers [get_full_name $cell]
+      }
+    }
+  }
+  set sized 0
+  foreach name $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x([0-9a-z]+)(_ASAP7_75t_(?:SL|L|R))$} $master -> kind size flavour]} {
+      puts "flow: $name ($master) over the slew limit, not a buffer or inverter, left as it is"
+      continue
+    }
+    set before [worst_hold_through [list [list $name Y]]]
+    set best [list [slew_ratio $cell] $master]
+    set larger [lrange [dict get $sizes $kind] [expr {[lsearch -exact [dict get $sizes $kind] $size] + 1}] end]
+    foreach size $larger {
+      set target [get_lib_cells -quiet */${kind}x$size$flavour]
+      if {![llength $target]} {
+        continue
+      }
+      replace_cell $cell [lindex $target 0]
+      set ratio [slew_ratio $cell]
+      if {[worst_hold_through [list [list $name Y]]] < min($before, $hold_margin * 1e-12)} {
+        break
+      }
+      if {$ratio < [lindex $best 0]} {
+        set best [list $ratio [get_name [lindex $target 0]]]
+      }
+      if {$ratio <= 1.0 - $slew_margin / 100.0} {
+        break
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]] 0]
+    if {[lindex $best 1] ne $master} {
+      puts [format "flow: %s %s to %s for slew, %.2f of the limit" $name $master [lindex $best 1] [lindex $best 0]]
+      incr sized
+    } else {
+      puts "flow: $name ($master) over the slew limit, no larger size helps"
+    }
+  }
+  puts "flow: $sized drivers sized up for slew"
+  return $sized
 }
