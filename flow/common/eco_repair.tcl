@@ -19,8 +19,17 @@ set pins_before [net_pin_lists $block]
 # each swapped cell went over to it, and a trial on route-8's lane read 8.4 ps short after its swaps where
 # the same swaps without it read 2.9 ps short.
 swap_for_hold 5 10 5
-upsize_for_slew 5 5
 global_route -start_incremental
+
+# Drivers over the slew limit are sized up, and in f200 the top's hold buffers come off setup misses, both
+# timed on the extracted wires, ahead of the placement estimate, which the removal of cells would leave
+# inconsistent (EST-0104). Hold buffers come off in f200 only, keeping the global route's hold margin, because
+# the shift session that follows repairs hold again and the scan clock's budgets read about 22 ps tighter on
+# route-10's top ports. Removed in f100 too, they would go unchecked in shift.
+upsize_for_slew 5 5
+if {$level ne "rtm_lane" && $mode eq "f200"} {
+  remove_hold_buffers 10 $hold_margin
+}
 
 # The top's slew is repaired with a margin, since route-7's top read 18 pins over the limit at sign-off
 # after its own repair. Hold is repaired to 5 ps, since this session's reading and sign-off's, a corner a
@@ -31,13 +40,6 @@ global_route -start_incremental
 if {$level ne "rtm_lane"} {
   estimate_parasitics -placement
   read_spef $build_dir/eco_repair_$mode.spef
-
-  # Hold buffers come off setup misses in f200 only, keeping the global route's hold margin, because the
-  # shift session that follows repairs hold again and the scan clock's budgets read about 22 ps tighter on
-  # route-10's top ports. Removed in f100 too, they would go unchecked in shift.
-  if {$mode eq "f200"} {
-    remove_hold_buffers 10 $hold_margin
-  }
   repair_design -slew_margin 5
   repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 }
