@@ -269,6 +269,29 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 0 (14,963 after the first pass); LVS and routing clean
      - 5,287.7 top cells (with taps), 46,244.1 macros
 
+   * - route-11
+     - rtm_lane
+     - route-9's lane through the repair stage of 706f7c5 (the same swaps, byte-identical database and views),
+       complete sign-off run on its new GDS
+     - sign-off: +21.1
+     - 0 (sign-off)
+     - +4.8 at FF (f200, f100), +4.0 (shift)
+     - 0
+     - 0
+     - 8,882 (with taps)
+
+   * - route-11
+     - sheriff_rtm
+     - route-10's detailed route through the repair stage of 706f7c5 (hold buffers off exp_tready, drivers
+       sized for slew), fill, GDS, first complete sign-off run
+     - sign-off: +49.8 (lane 0 to scan_out[5]); repair stage CCLK +57.9
+     - 0 (sign-off)
+     - met at sign-off, +7.2 at FF (f200, f100), +1.9 (shift); 5 hold buffers removed, 50 hold and 12 slew
+       buffers added, 5 drivers sized up and 178 cells swapped in the repair stage
+     - 376 in 295 gcells (route-10's global route)
+     - 0 after each repair session; LVS, DRC (sampled windows) and routing clean
+     - 5,287.1 top cells (with taps), 46,244.1 macros
+
 Records
 -------
 
@@ -304,5 +327,7 @@ Records
   off lane 3's corner, and DRC and LVS of the repaired route-7 top.
 - :doc:`route-10` the export stage without its clock gate, the top rebuilt on route-9's lane with the raised
   histogram macro and routed clean, its sign-off in groups, and the setup miss on exp_tready.
+- :doc:`route-11` route-10's routed top through a repair stage that takes hold buffers off setup misses and
+  sizes drivers for slew, its first complete sign-off run, and the cause of the flat shift misses.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.
