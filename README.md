@@ -102,11 +102,11 @@ Open, each with its figure in signoff/pending:
   change of the routed database and needs another run.
 - Flat timing on route-11 meets setup in every mode and misses hold on the descriptor inputs by up to 40.5 ps
   at FF in f200 and 43.0 ps in f100 (route-7: 35.1 ps), where the lanes' capture registers are clocked after
-  the mean lane-clock arrival that the flat session counts the budgets from. In shift it misses hold by up to 163.9 ps inside the
-  lanes, including two scan inputs into lane 3's lane-clock chains (-38.4 ps at FF): the scan clock trunk
-  reaches the west lanes' sclk pins 117 to 135 ps after the CCLK trunk reaches their cclk pins, where the
-  lane's own sign-off puts both on one edge (runs/route-11.rst, Flat timing). A scan clock trunk balanced
-  lane by lane needs the top's tree stage again.
+  the mean lane-clock arrival that the flat session counts the budgets from. In shift it misses hold by up to
+  163.9 ps inside the lanes, including two scan inputs into lane 3's lane-clock chains (-38.4 ps at FF): the
+  scan clock trunk reaches the west lanes' sclk pins 117 to 135 ps after the CCLK trunk reaches their cclk
+  pins, where the lane's own sign-off puts both on one edge (runs/route-11.rst, Flat timing). A scan clock
+  trunk balanced lane by lane needs the top's tree stage again.
 - The clock trees miss their insertion targets: CCLK reaches the registers of route-11 at up to 789.7 ps at SS
   against 595 ps, with 140.6 ps of skew against 100 (route-7: 186.8 ps), and the lane clocks reach theirs at
   879 to 941 ps against 714 ps, of which the lane's own mean arrival behind its mux is 429.8 ps (route-8's
