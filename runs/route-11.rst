@@ -46,8 +46,8 @@ The stage on route-10's detailed route, both corners in each session::
 
 The router left no violation after any session. The shift session put no buffer back on ``exp_tready``. No
 clock cell was swapped (route-10's f200 session had swapped ``lclk_f_lane4``). The three lanes whose outputs
-drive nets over the slew limit before repair_design are left to it, which buffered those nets. The stage took
-1,088, 1,122 and 194 s at 8 threads.
+drive nets over the slew limit are left to repair_design, after which the stage reads no pin over the limit.
+The stage took 1,088, 1,122 and 194 s at 8 threads.
 
 The lane's stage ran again on route-9's lane, since the common scripts changed. It made the same swaps in every
 session and sized nothing, and its final database, netlist and DEF and its three timing views were byte for
@@ -125,12 +125,12 @@ f100, and the 31 commands left out are its clocks, uncertainty,
 derates, port delays, drivers and loads, and the case analysis and bounds on its ports (``lane_id`` and the
 resets), whose places the top's own constraints and paths take. The misses come from the clocks.
 
-In shift, SCLK reaches a lane's CCLK registers through the top's CCLK trunk and the lane's ``cclk`` pin, and its
-lane-clock registers through the top's scan clock trunk, the lane's ``sclk`` pin and its test mux. The lane's
-own sign-off times shift with both pins on one edge, and its shift repair buffered its crossings to that. At
-the top the scan clock trunk, balanced at its root on the mean over the lanes at placement, reaches the west
-lanes' ``sclk`` pins well after the CCLK trunk reaches their ``cclk`` pins (latest arrival at SS, in the
-repair stage's timing on route-10's routed database, whose clock nets route-11 keeps)::
+In shift, SCLK reaches a lane's CCLK registers through the top's CCLK trunk and the lane's ``cclk`` pin, and
+its lane-clock registers through the top's scan clock trunk, the lane's ``sclk`` pin and its test mux. The
+lane's own sign-off times shift with both pins on one edge, and its shift repair buffered its crossings to
+that. At the top the scan clock trunk, balanced at its root on the mean over the lanes at placement, reaches
+the west lanes' ``sclk`` pins well after the CCLK trunk reaches their ``cclk`` pins (latest arrival at SS, in
+the repair stage's timing on route-10's routed database; route-11's clock-tree figures equal route-10's)::
 
     lane   cclk pin   sclk pin   sclk later by
     0      579.8      714.7      134.9 ps

@@ -95,11 +95,9 @@ Open, each with its figure in signoff/pending:
 
 - Route-11's top has no timing, slew or DRC miss at sign-off, but it has not passed a complete run. Its
   first complete run judged it against route-10's pending rows for slack, electrical and DRC, which it no
-  longer fails, so those rows are removed. Its clocks check fails on one of 251 port registers: the last flop
-  of the top chain to scan_out[65] (u_hist.pick_bin_q[1]), a port register outside shift through the scan
-  outputs' 100 ps budget, is clocked 47.4 ps at TT and 53.7 ps at FF after the port registers' mean, against
-  44.4 ps (met at SS). Ending that chain on another register, or clocking this one from an earlier leaf, is a
-  change of the routed database and needs another run.
+  longer fails, so those rows are removed. Its clocks check fails on the port skew of one register, the last
+  flop of the top chain to scan_out[65] (runs/route-11.rst, Sign-off); clearing it is a change of the routed
+  database and needs another run.
 - Flat timing on route-11 meets setup in every mode and misses hold on the descriptor inputs by up to 40.5 ps
   at FF in f200 and 43.0 ps in f100 (route-7: 35.1 ps), where the lanes' capture registers are clocked after
   the mean lane-clock arrival that the flat session counts the budgets from. In shift it misses hold by up to
