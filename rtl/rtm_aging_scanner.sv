@@ -9,7 +9,7 @@ module rtm_aging_scanner (
   input  logic        desc_valid,
   input  logic [25:0] desc_time,
 
-  // scan ops
+  // scan ops; scan_time is the reference time that an op entering U1 takes
   output logic        scan_request,
   output logic [8:0]  scan_index,
   output logic [25:0] scan_time,
@@ -20,6 +20,7 @@ module rtm_aging_scanner (
 
   logic [4:0]  tick_count;
   logic        tick;
+  logic [25:0] ref_time;
   logic [25:0] time_behind;
   logic        time_load;
   logic [31:0] epoch_count;
@@ -39,20 +40,28 @@ module rtm_aging_scanner (
   // Reference time: one 16 ns unit every 18 cycles, or the time of an arrival. An arrival up to
   // 1023 units behind comes from the other stream and is passed over.
   assign tick = tick_count == 5'd17;
-  assign time_behind = scan_time - desc_time;
+  assign time_behind = ref_time - desc_time;
   assign time_load = desc_valid & ~((time_behind != 26'd0) & (time_behind[25:10] == 16'd0));
+
+  // A scan op takes the next value as it enters U1, so that the load by the op in U2, whose update it
+  // may read through the bypass, is never older than the first-seen times it judges.
+  always_comb begin
+    if (time_load) begin
+      scan_time = desc_time;
+    end else if (tick) begin
+      scan_time = ref_time + 26'd1;
+    end else begin
+      scan_time = ref_time;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count <= '0;
-      scan_time <= '0;
+      ref_time <= '0;
     end else begin
       tick_count <= tick ? 5'd0 : tick_count + 5'd1;
-      if (time_load) begin
-        scan_time <= desc_time;
-      end else if (tick) begin
-        scan_time <= scan_time + 26'd1;
-      end
+      ref_time <= scan_time;
     end
   end
 

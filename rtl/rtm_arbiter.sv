@@ -15,7 +15,6 @@ module rtm_arbiter
   // aging scanner
   input  logic        scan_request,
   input  logic [8:0]  scan_index,
-  input  logic [25:0] scan_time,
   output logic        scan_take,
 
   output table_op_t   issue
@@ -46,7 +45,6 @@ module rtm_arbiter
     issue.word.stream = pick;
     if (!take_desc) begin
       issue.word.index = scan_index;
-      issue.word.time16 = scan_time;
     end
   end
 

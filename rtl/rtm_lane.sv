@@ -307,7 +307,6 @@ module rtm_lane
     .fifo_pop     (fifo_pop),
     .scan_request (scan_request),
     .scan_index   (scan_index),
-    .scan_time    (scan_time),
     .scan_take    (scan_take),
     .issue        (issue)
   );
@@ -322,6 +321,7 @@ module rtm_lane
     .desc_issued     (desc_issued),
     .desc_time_valid (desc_time_valid),
     .desc_time       (desc_time),
+    .scan_time       (scan_time),
     .epoch           (epoch),
     .idle_epochs     (idle_epochs),
     .tbl_addr_a      (tbl_addr_a),

@@ -61,16 +61,20 @@ module rtm_lclk_counters (
     .q  (req_at_lane)
   );
 
-  // sel_held is stable from before the toggle was sent until the answer returns
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_toggle <= 1'b0;
-      held <= '0;
     end else begin
       ack_toggle <= req_at_lane;
-      if (req_at_lane != ack_toggle) begin
-        held <= counts[sel_held];
-      end
+    end
+  end
+
+  // sel_held is stable from before the toggle was sent until the answer returns. The count is taken only
+  // at the edge that answers a request and is not cleared by the lane reset, because the core side may be
+  // taking it at that edge.
+  always_ff @(posedge clk) begin
+    if (!rst && req_at_lane != ack_toggle) begin
+      held <= counts[sel_held];
     end
   end
 

@@ -12,6 +12,7 @@ module rtm_table_pipe
   output logic           desc_issued,
   output logic           desc_time_valid,
   output logic [25:0]    desc_time,
+  input  logic [25:0]    scan_time,
 
   // time
   input  logic [7:0]     epoch,
@@ -58,6 +59,7 @@ module rtm_table_pipe
   logic           r2_valid;
   logic           r2_scan;
   desc_word_t     r2_word;
+  desc_word_t     r2_word_timed;
   logic           u1_valid;
   logic           u1_scan_n;
   desc_word_t     u1_word_n;
@@ -303,9 +305,17 @@ module rtm_table_pipe
     end
   end
 
+  // a scan op takes its time here, with the reference load of the op now in U2
+  always_comb begin
+    r2_word_timed = r2_word;
+    if (r2_scan) begin
+      r2_word_timed.time16 = scan_time;
+    end
+  end
+
   always_ff @(posedge clk) begin
     u1_scan_n <= ~r2_scan;
-    u1_word_n <= ~r2_word;
+    u1_word_n <= ~r2_word_timed;
     u1_entry <= r2_from_write ? u2_next : r2_entry;
   end
 
