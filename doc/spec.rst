@@ -234,8 +234,8 @@ its tag equals the descriptor's.
    a. Expiry. A pending TSval in either direction is expired (pending cleared, state learn) when it is old or
       when ``(now - last_epoch_before_this_op) mod 256 >= 2``. A pending TSval is old when its age
       ``(t16 - first_seen) mod 2^26`` lies in ``[2^25, 2^26 - 2^16)``. A first-seen time up to 2^16 units
-      (1.05 ms) ahead of ``t16`` is young, because the two streams and the scanner's reference time can lag a
-      fresh first-seen time by a few units.
+      (1.05 ms) ahead of ``t16`` is young, because a descriptor of the other stream can arrive a few units
+      behind the one that set the first-seen time.
    b. Echo, for a descriptor with a timestamp and ACK, when direction ``r`` has a pending TSval. A TSecr equal
       to it (16 bits) gives the sample ``(t16 - first_seen_r) mod 2^26``, clears the pending bit, sets state
       learn, updates the minimum and smoothed RTT, counts ``SAMPLES`` and adds one to the sample's histogram
@@ -280,8 +280,11 @@ updated all the same. Aging closes follow the rule in Aging.
 and lanes 7 to 4 a chain westward, with a stage at each lane that chooses between the own lane and upstream. The
 chains meet at the export stage at the middle of the north edge, whose output register drives the port. Every
 stage, the export stage included, holds two records (output register and skid register) and registers its
-readies, so a lane alone can send a record every cycle. A stage alternates between its inputs while both wait,
-and otherwise grants the input that waits. ``exp_tready`` reaches only the export stage. The chains carry record
+readies, so a lane alone can send a record every cycle. While a stage is empty both readies are high, so a
+record is taken in the cycle in which it arrives on either input, and two that arrive together fill both
+registers, in turn. While it holds a record, a stage alternates between its inputs while both wait, and
+otherwise grants the input that waits or, with neither waiting, the one taken last. ``exp_tready`` reaches only
+the export stage. The chains carry record
 bits [242:0], and bits [255:243] of ``exp_tdata`` are driven 0 at the top. A lane's records leave in the order
 they were made. From a lane's handshake to ``exp_tvalid`` takes 2 cycles for lanes 3 and 4 and 5 cycles for
 lanes 0 and 7.
@@ -356,7 +359,8 @@ Aging
 ``u_scanner`` walks the indexes 0 to 511 in order. It issues a scan op for the next index in any slot of that
 index's macro that no descriptor takes, and needs no record place to issue, so expiry goes on while the export
 is stalled. Scan ops use the same pipeline, so the bypass and the issue order hold for them as for descriptors.
-A scan op carries the reference time of its P cycle. For each valid entry it expires every old pending TSval
+A scan op takes the reference time as it enters U1, including any load by the op then in U2, so the reference
+time that it uses is never older than a first-seen time that it reads. For each valid entry it expires every old pending TSval
 (step 3a), with the reference time in place of ``t16``, leaving state learn. The scanner does not apply the
 two-epoch rule of step 3a. If ``IDLE_EPOCHS`` is not 0 and ``(now - last_epoch) mod 256 >= IDLE_EPOCHS``, the
 entry is idle and the op closes it with reason aging, dir 0, stream 0 and its reference time as the record time.
