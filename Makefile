@@ -235,7 +235,7 @@ top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top: top-final
 
 # hand-off views of the block for the chip: GDS, LEF, Liberty a corner, netlists, parasitics and the
-# constraints of each mode as the final layout resolves them
+# constraints of each mode and corner as the final layout resolves them
 HANDOFF := build/handoff/sheriff_rtm
 TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE)/6_final.spef $(LANE_VIEWS) \
 	$(call src,flow/sheriff_rtm/abstract.tcl $(TOP_SDC) $(TOP_FLOW))
@@ -249,8 +249,13 @@ $(HANDOFF)/sheriff_rtm_typical.lib: $(TOP_VIEW_INPUTS)
 $(HANDOFF)/sheriff_rtm_fast.lib: $(TOP_VIEW_INPUTS)
 	@FLOW_CORNER=ff $(call stage,flow/sheriff_rtm/abstract.tcl,$(TOP)/abstract_fast.log)
 
-$(HANDOFF)/sheriff_rtm_%.sdc: $(TOP)/6_final.odb $(LANE_VIEWS) $(call src,flow/common/sdc.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
-	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=$* $(call stage,flow/common/sdc.tcl,$(TOP)/sdc_$*.log)
+# constraints a mode and corner, each from a session with that corner alone
+HANDOFF_SDC := $(foreach mode,f200 f100 shift,$(foreach role,slow typical fast,$(HANDOFF)/sheriff_rtm_$(mode)_$(role).sdc))
+corner_of = $(patsubst slow,ss,$(patsubst typical,tt,$(patsubst fast,ff,$(1))))
+
+$(HANDOFF_SDC): $(HANDOFF)/sheriff_rtm_%.sdc: $(TOP)/6_final.odb $(LANE_VIEWS) $(call src,flow/common/sdc.tcl) $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(call corner_of,$(word 2,$(subst _, ,$*))) \
+	  $(call stage,flow/common/sdc.tcl,$(TOP)/sdc_$*.log)
 
 $(HANDOFF)/sheriff_rtm.gds: $(TOP)/6_final.gds
 	@mkdir -p $(@D)
@@ -266,7 +271,7 @@ $(HANDOFF)/%.spef: build/%/6_final.spef
 
 handoff: $(HANDOFF)/sheriff_rtm.gds $(HANDOFF)/sheriff_rtm.lef \
 	$(foreach role,slow typical fast,$(HANDOFF)/sheriff_rtm_$(role).lib) \
-	$(foreach mode,f200 f100 shift,$(HANDOFF)/sheriff_rtm_$(mode).sdc) \
+	$(HANDOFF_SDC) \
 	$(foreach level,sheriff_rtm rtm_lane,$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef)
 
 # the project's own checks on the final netlists, and their bad cases, each of which must fail

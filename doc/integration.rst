@@ -10,9 +10,12 @@ Hand-off views
 --------------
 
 The block is delivered as GDS, a LEF abstract, a timing view (Liberty) for each corner, the netlist, SPEF, and
-constraints for the modes ``f200``, ``f100`` and ``shift``. Each timing view is written in a session with one
-corner loaded, from constraints without a driving cell on the clock ports, so that no arc carries the slow
-corner's clock-to-output or the port driver's delay. The table and histogram macros have a typical view only.
+constraints for each of the modes ``f200``, ``f100`` and ``shift`` at each corner (``sheriff_rtm_f200_fast.sdc``,
+for example). Each timing view is written in a session with one corner loaded, from constraints without a
+driving cell on the clock ports, so that no arc carries the slow corner's clock-to-output or the port driver's
+delay. The constraints of a corner are resolved in the same way, because the descriptor budgets count from the
+mean arrival of each lane's clock at the lane's registers, which is later at the slow corner than at the fast
+one. A file holds only at its own corner. The table and histogram macros have a typical view only.
 Every figure that rests on them, at any corner, is an estimate.
 
 Signals use M1 to M7 and the supply grid M8 and M9, so the chip routes around the block.

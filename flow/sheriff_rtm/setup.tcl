@@ -34,7 +34,7 @@ proc lane_lib {corner} {
 # clock tree and routing
 set all_modes {f200 f100 shift}
 set repair_corners {ss ff}
-set corner_extra_libs [dict create ss [list [lane_lib ss]] ff [list [lane_lib ff]]]
+set corner_extra_libs [dict create ss [list [lane_lib ss]] tt [list [lane_lib tt]] ff [list [lane_lib ff]]]
 # Extraction scatters about the routed estimate by net: on route-5's top, nets of 10 to 50 fF read 1.00 of
 # the estimate in sum but 1.22 at the 90th percentile, and the histogram path that missed setup by 33.7 ps at
 # sign-off had 17.5 ps here. Repair aims 40 ps above the clock.
