@@ -91,6 +91,9 @@ histogram macros, and the first register access is acknowledged about 1 us after
 writes each lane's ``CTRL`` with its clock select and waits for bits 3 to 1 of lane ``STATUS`` to read 1
 (settled, capture on, clear done). Descriptors that arrive before that are ignored.
 
+A core and a lane reset that overlap by less than 20 ns may or may not act as a joint reset. So may two resets of
+which one is asserted less than 4 ns after the other is released.
+
 Port budgets
 ------------
 
@@ -175,6 +178,6 @@ The block has 68 scan chains of at most 2,000 flops, eight for each lane and fou
 0 with ``test_mode`` still 1. ASAP7's scan flop has only an inverting output, so a chain inverts at every flop,
 and its polarity follows from its length in the flow's chain report.
 
-The reset synchronizers, the data synchronizers and each lane's glitch-free clock mux are left out of the chains,
-as are the macros. Outside ``shift``, ``test_mode`` and ``scan_en`` must be 0 and ``scan_in`` must be held low,
-as the constraints assume.
+The reset synchronizers and each lane's glitch-free clock mux are left out of the chains, as are the macros. The
+data synchronizers are scanned. Outside ``shift``, ``test_mode`` and ``scan_en`` must be 0 and ``scan_in`` must be
+held low, as the constraints assume.

@@ -356,7 +356,8 @@ Beat 1 holds the first 32 TCP option bytes, byte ``k`` in bits ``[8k+7:8k]``. By
 ignored.
 
 Descriptors are captured only while capture is on (lane STATUS bit 2). Capture starts at the first beat with
-``desc_first = 1`` after it is turned on, and stops at the next descriptor boundary after it is turned off.
+``desc_first = 1`` after it is turned on. Earlier beats are ignored and counted nowhere. Capture stops at the next
+descriptor boundary after it is turned off.
 
 Export stream
 -------------
@@ -429,9 +430,9 @@ Every access is a four-phase handshake on RCLK, with one access outstanding:
 ``reg_rdata`` is 0 while ``reg_ack`` is 0, and a write is acknowledged with data 0. A read of an unmapped address
 returns 0. A write to an unmapped address or to a read-only register is ignored. Both are acknowledged.
 
-``reg_ack`` rises at the third RCLK edge after the edge that first sees ``reg_req`` high for a top register, a
-core-side register of lane 0 or a histogram read, and at the fourth for a core-side register of lane 7. Reads of
-lane-domain counters can take longer.
+``reg_ack`` rises at the third RCLK edge after the edge that first sees ``reg_req`` high for a top register or a
+core-side register of lane 0, at the third or fourth for a core-side register of lanes 1 to 6 or a histogram read,
+and at the fourth for a core-side register of lane 7. Reads of lane-domain counters can take longer.
 
 Register map
 ~~~~~~~~~~~~
@@ -573,7 +574,7 @@ The histogram count of lane ``k`` and bin ``b`` is read at ``0x2000 + 64 k + b``
 by a core reset).
 
 Every other address is unmapped: 0x0004 to 0x0FFF, offsets 0x13 to 0xFF of each lane, 0x1800 to 0x1FFF, and
-0x2200 to 0xFFFF.
+0x2200 to 0xFFFF. Bits that a register does not name read 0, and writes to them are ignored.
 
 No access is acknowledged while the core is in reset or during the wait of 1,024 core cycles after it, which
 covers the table and histogram clears. The clear done bits (top ``STATUS[0]``, lane ``STATUS[3]``) therefore read
@@ -648,8 +649,9 @@ Where requests meet
      - ``CTRL[0]`` may change only while no beats arrive on the lane. From such a write until ``STATUS[1]`` reads
        1, which descriptors are captured, and the ``SEEN`` and ``FRAMING`` counts, are undefined. Descriptors
        already in the FIFOs are processed normally. A ``CTRL`` write with the select unchanged only turns capture
-       on. ``EPOCH_CYCLES`` and ``IDLE_EPOCHS`` take effect at once, and a write of ``EPOCH_CYCLES`` restarts
-       the epoch count (design specification, Aging).
+       on. ``EPOCH_CYCLES`` and ``IDLE_EPOCHS`` take effect at once. A write of ``EPOCH_CYCLES`` keeps the
+       epoch value and restarts its cycle count, so the epoch next advances ``EPOCH_CYCLES`` cycles after the
+       write.
    * - Export back-pressure with full record FIFOs
      - With ``exp_tready`` low the export stage, the chains and then each lane's record FIFO fill. A descriptor
        record that finds the record FIFO full in its U2 cycle is dropped and counted in ``RECORD_DROPS``, and the

@@ -222,9 +222,9 @@ its tag equals the descriptor's.
    highest sequence, count 0 and state fresh, and the descriptor's TSval is then recorded by step 3c, so that it
    becomes pending. Direction ``r`` gets sequence 0, count 255 and state fresh. The minimum RTT is all ones and
    the smoothed RTT 0. An install record is emitted. The install op runs no other step, so the payload of an
-   installing SYN counts no retransmission and its FIN or RST is ignored. A SYN without ACK to a valid entry with
-   another tag is counted in ``COLLISIONS`` only and changes nothing. A SYN without ACK that hits is a normal
-   segment (step 3).
+   installing SYN counts no retransmission and its FIN or RST is ignored. A SYN without ACK, not close-only, to a
+   valid entry with another tag is counted in ``COLLISIONS`` only and changes nothing. A SYN without ACK that hits
+   is a normal segment (step 3).
 
 2. Miss. A descriptor that does not install, collide or hit is counted in ``MISSES`` and changes nothing, RST
    and FIN included. A close-only descriptor never installs.
@@ -377,8 +377,8 @@ back comes only from the interleaving of the two streams, and every other arriva
 however far it lies from the reference time. The reference time also advances one unit every 18 CCLK cycles (18 x
 0.888889 ns = 16 ns), and a load wins over a tick in the same cycle. The 18-cycle divider and the epoch divider
 run freely, and a load restarts neither. The epoch counter is 8 bits and advances every ``EPOCH_CYCLES`` core
-cycles. A write of ``EPOCH_CYCLES`` restarts the epoch count, so the counter next advances ``EPOCH_CYCLES``
-cycles after the write.
+cycles. A write of ``EPOCH_CYCLES`` keeps the epoch value and restarts its cycle count, so the epoch next advances
+``EPOCH_CYCLES`` cycles after the write.
 The reset value of 1,350,000,000 makes an epoch 1.2 s, and ``IDLE_EPOCHS`` of 250 then closes a flow after about
 300 s of silence. Note that step 3a expires the pending TSvals of an entry idle for two epoch ticks, so an
 ``EPOCH_CYCLES`` below 2^25 x 18 = 603,979,776 (537 ms) can discard samples shorter than 537 ms of flows that are
@@ -412,16 +412,25 @@ FIFO depth
 The FIFO must absorb a burst at the stream's peak while the core serves its worst case. The arrival model is
 two beats a descriptor, at most one descriptor every two lane cycles on each stream, and both streams at that
 rate together. The core's worst case is every descriptor on one macro with both streams qualifying, so the
-arbiter alternates and each stream is served once in four CCLK cycles, 281.25 M/s. Two of the 16 words are set
-aside for the pointer synchronizers (the write side sees the read pointer up to three lane cycles late, the read
-side sees the write pointer up to three core cycles late), so 14 words absorb the excess:
+arbiter alternates and each stream is served once in four CCLK cycles, 281.25 M/s.
+
+Service starts late. The first word of a burst and its write pointer are written at one lane edge. The pointer
+reaches the read side through a two-flop synchronizer, so the arbiter takes the word in P at the third CCLK edge
+after the write at the latest. It can then wait a cycle for its macro's slot and two more while the other stream's
+head takes that slot. Word ``m`` of a stream's burst therefore leaves the FIFO at most ``6 + 4m`` CCLK cycles after
+word 0 is written. The write side sees a word leave through its own two-flop synchronizer, so word ``n``, written
+``2n`` lane cycles after word 0, finds room only if word ``n - 16`` left before the lane edge two cycles earlier.
+The capture, parser and hash stages ahead of the FIFO delay every word alike and do not count. With ``TC`` and
+``TL`` the CCLK and lane-clock periods, every word ``n`` of the burst finds room when:
 
 ::
 
-   f200:  fill rate = 1 - 281.25 / 500.0  = 0.4375 a descriptor
-          burst     = 14 / 0.4375         = 32 descriptors (64 ns)
-   f100:  fill rate = 1 - 281.25 / 322.27 = 0.1273 a descriptor
-          burst     = 14 / 0.1273         = 109 descriptors (338 ns)
+   (6 + 4 (n - 16)) TC < 2 (n - 1) TL,  that is  n (4 TC - 2 TL) < 58 TC - 2 TL
+
+   f200:  n x 1.5556 ns < 51.556 - 2.000 = 49.556 ns,  n <= 31,   burst = 32 descriptors (64 ns)
+   f100:  n x 0.4525 ns < 51.556 - 3.103 = 48.453 ns,  n <= 107,  burst = 108 descriptors (335 ns)
+
+These bursts fit at every clock phase, and one descriptor more can overflow at some.
 
 At the line rate a stream delivers 277.8 M/s against 281.25 M/s of service, so the FIFO does not grow. With
 descriptors on both macros, or with one stream idle, the service is at least 562.5 M/s a stream and the FIFO
@@ -563,6 +572,7 @@ switch is in progress (a switch that a joint reset starts, or one that software 
 
 The minimum for ``cclk_rst_n`` and ``lclk_rst_n`` is 20 ns each, 6 ns above the worst case. A joint reset needs
 both asserted together for at least 20 ns. An overlap of less than 20 ns may or may not act as a joint reset.
+So may two resets of which one is asserted less than 4 ns after the other is released.
 
 A register reset must leave the RCLK side idle and in step with the core side. The RCLK side takes no new
 request until the core side is idle (Registers), so the reset must last until busy from a request taken just
@@ -609,7 +619,9 @@ A reset of one domain alone
      - ``exp_tvalid`` is low, and a record offered but not taken is lost. Register requests are not
        acknowledged until the engine's wait after the reset has ended (Registers).
      - Descriptor beats are ignored. Capture restarts at the first beat with ``desc_first = 1`` after the
-       reset. Reads of the lane-domain counters return 0 while the reset lasts.
+       reset. Earlier beats are ignored and counted nowhere. Beats at the first three lane-clock edges after
+       ``lclk_rst_n`` rises may be ignored, and a descriptor is captured whole or not at all. Reads of the
+       lane-domain counters return 0 while the reset lasts.
      - ``reg_ack`` is low and a request in progress is abandoned, although a write may still take effect. The
        host issues it again after the reset.
 
