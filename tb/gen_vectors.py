@@ -1527,8 +1527,56 @@ def build_backpressure():
     vectors.op("drain", 200)
     vectors.op("clear")
     vectors.op("exported")
+    merge_idle(vectors)
     return finish(vectors)
 
+
+
+# merge stages on their own
+
+MERGE_STAGES = (5, 4, 3, 2, 2, 3, 4, 5)
+
+
+# Single installs, one lane at a time from an idle merge, each reaching the export one cycle a stage after
+# its lane's handshake whichever lane went before. Then a burst of each end lane at its full rate, which a
+# stage that turns late to a lone input fills the lane's record FIFO with.
+def merge_idle(vectors):
+    rng = vectors.rng
+    vectors.case("merge_idle_latency")
+    vectors.op("reset", 1, 20, 0, 0)
+    vectors.op("wait", 700)
+    models = [rtm.Lane(lane) for lane in range(LANES)]
+    group = vectors.part()
+    orders = (list(range(LANES)), list(reversed(range(LANES))), [3, 4, 0, 7, 2, 5, 1, 6, 0, 0, 7, 7, 4, 3])
+    for order in orders:
+        for lane in order:
+            part = vectors.part()
+            installs(vectors, part, lane, 1, stream=2 * lane + rng.randrange(2), even=True,
+                     time=rng.getrandbits(32))
+            vectors.expect(group, records_of(vectors.feed(part, models)))
+            vectors.op("timed", part, lane, MERGE_STAGES[lane])
+    vectors.op("latencies")
+    vectors.op("records", group, 0)
+
+    vectors.case("merge_idle_burst")
+    vectors.op("reset", 1, 20, 0, 0)
+    vectors.op("wait", 700)
+    models = [rtm.Lane(lane) for lane in range(LANES)]
+    for lane in (0, LANES - 1):
+        part = vectors.part()
+        for stream in (0, 1):
+            pairs = [Pair(vectors, lane, even=(number + stream) % 2 == 0) for number in range(32)]
+            for number, pair in enumerate(pairs):
+                vectors.place(part, 2 * lane + stream, 2 * number,
+                              pair.desc(0, SYN, tsval=rng.getrandbits(32), layout=1, time=rng.getrandbits(32)))
+            for number, pair in enumerate(pairs):
+                vectors.place(part, 2 * lane + stream, 64 + 2 * number,
+                              pair.desc(0, RST | ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+        vectors.expect(part, records_of(vectors.feed(part, models)))
+        vectors.op("send", part)
+        vectors.op("drain", 200)
+        vectors.op("records", part, 1)
+        vectors.op("rd", lane_reg(lane, "RECORD_DROPS"), MASK32, 0)
 
 
 # resets

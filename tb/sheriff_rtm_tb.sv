@@ -177,6 +177,16 @@ module sheriff_rtm_tb;
     end
   end
 
+  // edge counts, for latencies in whole cycles
+  int unsigned cclk_edges = 0;
+  int unsigned lclk_f_edges = 0;
+
+  always @(posedge cclk)
+    cclk_edges++;
+
+  always @(negedge lclk_f)
+    lclk_f_edges++;
+
   // vector memories
   logic [DESC_W-1:0] desc_mem [MAX_DESC];
   logic [RAW_W-1:0] raw_mem [MAX_RAW];
@@ -196,6 +206,7 @@ module sheriff_rtm_tb;
   logic beat_loaded [STREAMS];
   int unsigned beat_idle [STREAMS];
   int unsigned beats_sent [STREAMS];
+  int unsigned beat_edge [STREAMS];
   // lane clock of each lane's streams: 0 LCLK_F, 1 LCLK_S, 2 SCLK in test mode
   int lane_clock [LANES];
 
@@ -236,6 +247,7 @@ module sheriff_rtm_tb;
       desc_data[256*s +: 256] = beat_current[s].data;
       beat_loaded[s] = 1'b0;
       beats_sent[s]++;
+      beat_edge[s] = cclk_edges;
     end else begin
       if (beat_loaded[s])
         beat_idle[s]--;
@@ -448,6 +460,7 @@ module sheriff_rtm_tb;
   int unsigned exported_count = 0;
   int unsigned lane_exported [LANES];
   int unsigned lane_marked [LANES];
+  int unsigned lane_export_edge [LANES];
   logic export_watch = 1'b0;
   logic export_held = 1'b0;
   logic [255:0] export_held_data = '0;
@@ -483,6 +496,7 @@ module sheriff_rtm_tb;
         got_queue.push_back(exp_tdata);
         exported_count++;
         lane_exported[exp_tdata[6:4]]++;
+        lane_export_edge[exp_tdata[6:4]] = cclk_edges;
       end
       export_held = exp_tvalid && !ready;
       export_held_data = exp_tdata;
@@ -766,6 +780,59 @@ module sheriff_rtm_tb;
       fail($sformatf("lanes %08b exported %0d records and lanes %08b %0d", first, count[0], second, count[1]));
   endtask
 
+  // Record latency through the merge. Every lane runs on LCLK_F, and 16 lane cycles are 18 core cycles, so a
+  // descriptor sent on a multiple of 16 lane cycles meets the crossing and the slot phase the same way each
+  // time, and lanes differ only in the merge.
+  int latency_lane [$];
+  int latency_stages [$];
+  int latency_cycles [$];
+
+  task automatic timed_record(input int part, input logic [2:0] lane, input int stages);
+    int stream;
+    int unsigned target;
+    int unsigned earlier;
+    stream = -1;
+    for (int i = 0; i < desc_count; i++)
+      if (int'(desc_mem[i][71:56]) == part)
+        stream = int'(desc_mem[i][3:0]);
+    if (stream < 0 || stream / 2 != int'(lane)) begin
+      fail($sformatf("part %0d has no descriptor for lane %0d", part, lane));
+      return;
+    end
+    earlier = lane_exported[lane];
+    do begin
+      @(negedge lclk_f);
+      #(0.1);
+    end while (lclk_f_edges % 16 != 15 || stream_busy(stream));
+    send_part(part, 1);
+    target = beats_sent[stream] + beat_queue[stream].size() + 32'(beat_loaded[stream]);
+    wait (beats_sent[stream] >= target);
+    wait (lane_exported[lane] != earlier);
+    latency_lane.push_back(int'(lane));
+    latency_stages.push_back(stages);
+    latency_cycles.push_back(int'(lane_export_edge[lane] - beat_edge[stream]));
+  endtask
+
+  // one cycle a stage: less its stages, every lane's latency is the same
+  task automatic check_latencies();
+    int least;
+    least = 1 << 30;
+    foreach (latency_cycles[i])
+      if (latency_cycles[i] - latency_stages[i] < least)
+        least = latency_cycles[i] - latency_stages[i];
+    foreach (latency_cycles[i]) begin
+      $display("latency lane %0d: %0d cycles from the last beat to the export, %0d stages", latency_lane[i],
+               latency_cycles[i], latency_stages[i]);
+      if (latency_cycles[i] - latency_stages[i] != least)
+        fail($sformatf("lane %0d record took %0d cycles to the export, %0d more than %0d stages allow",
+                       latency_lane[i], latency_cycles[i], latency_cycles[i] - latency_stages[i] - least,
+                       latency_stages[i]));
+    end
+    latency_lane.delete();
+    latency_stages.delete();
+    latency_cycles.delete();
+  endtask
+
   // a few shift cycles in test mode, with the monitors off because every register then runs on SCLK. Only a
   // joint reset may follow.
   task automatic scan_shift(input int cycles);
@@ -1038,6 +1105,8 @@ module sheriff_rtm_tb;
             fail($sformatf("EXPORTED %0d, %0d records seen on the stream", value, exported_count));
         end
         "balance": check_balance(arg[0][2:0], arg[1][0]);
+        "timed": timed_record(int'(arg[0]), arg[1][2:0], int'(arg[2]));
+        "latencies": check_latencies();
         "rate": measure_rate(arg[0][7:0], real'(arg[1]), int'(arg[2]));
         "figure": $display("FIGURE %s %0d", (words.size() > 1) ? words[1] : "", int'($realtime));
         "end": done = 1'b1;
