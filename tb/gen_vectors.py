@@ -343,6 +343,13 @@ def prologue(vectors, slow=()):
         vectors.op("poll", lane_reg(lane, "STATUS"), 0xF, 0xE | int(lane in slow), 2000)
 
 
+# a core reset alone, and fresh models for the cleared table
+def core_reset(vectors, settle):
+    vectors.op("reset", 1, 20, 0, 0)
+    vectors.op("wait", settle)
+    return [rtm.Lane(lane) for lane in range(LANES)]
+
+
 def check_counters(vectors, model, lane, names=None, skip=()):
     for name in names or COUNTERS:
         if name in skip:
@@ -1419,7 +1426,40 @@ def build_aging():
         closes += [models[lane].scan(desc.flow().index) for desc in held[lane]]
     vectors.expect(12, closes, mask=ALL & ~TIME_FIELD & ~EPOCH_FIELD)
     vectors.op("records", 12, 0)
+    scan_reference(vectors)
     return finish(vectors)
+
+
+# After a core reset the reference time counts up from 0, far behind these arrivals. Each lane's first SYN
+# waits in its FIFO through the table clear, so it issues as the scanner starts at index 0 and the scanner
+# reads its entry (index 0 to 3) two or four cycles behind it, before the SYN's own time has been loaded.
+# The SYN-ACK, 4 units later by its arrival time, must still find the TSval pending and give that sample.
+def scan_reference(vectors):
+    rng = vectors.rng
+    vectors.case("scan_reference_after_reset")
+    models = core_reset(vectors, 100)
+    first = vectors.part()
+    echo = vectors.part()
+    for lane in range(LANES):
+        born = rng.randrange(1 << 20, 1 << 24)
+        sequence = Sequence(vectors, first, lane)
+        flow = Connection(vectors, sequence, first=rng.randrange(2), one_stream=True, index=lane % 4, reuse=True)
+        flow.send(0, SYN, layout=1, time=born << 4)
+        flow.sequence = Sequence(vectors, echo, lane)
+        flow.send(1, SYN | ACK, layout=1, time=(born + 4) << 4)
+        flow.send(0, RST, layout=2, time=(born + 5) << 4)
+    emitted = vectors.feed(first, models)
+    emitted_echo = vectors.feed(echo, models)
+    vectors.expect(20, records_of(emitted) + records_of(emitted_echo))
+    vectors.op("send", first)
+    vectors.op("wait", 700)
+    vectors.op("send", echo)
+    vectors.op("drain", 200)
+    vectors.op("records", 20, 0)
+    for lane in range(LANES):
+        assert models[lane].counters["SAMPLES"] == 1
+        check_counters(vectors, models[lane], lane, names=("INSTALLS", "CLOSES", "SAMPLES"))
+    check_hist(vectors, models[0], 0, zeros=0)
 
 
 # back-pressure
@@ -1543,9 +1583,7 @@ MERGE_STAGES = (5, 4, 3, 2, 2, 3, 4, 5)
 def merge_idle(vectors):
     rng = vectors.rng
     vectors.case("merge_idle_latency")
-    vectors.op("reset", 1, 20, 0, 0)
-    vectors.op("wait", 700)
-    models = [rtm.Lane(lane) for lane in range(LANES)]
+    models = core_reset(vectors, 700)
     group = vectors.part()
     orders = (list(range(LANES)), list(reversed(range(LANES))), [3, 4, 0, 7, 2, 5, 1, 6, 0, 0, 7, 7, 4, 3])
     for order in orders:
@@ -1559,9 +1597,7 @@ def merge_idle(vectors):
     vectors.op("records", group, 0)
 
     vectors.case("merge_idle_burst")
-    vectors.op("reset", 1, 20, 0, 0)
-    vectors.op("wait", 700)
-    models = [rtm.Lane(lane) for lane in range(LANES)]
+    models = core_reset(vectors, 700)
     for lane in (0, LANES - 1):
         part = vectors.part()
         for stream in (0, 1):

@@ -56,6 +56,24 @@ class Scanner(unittest.TestCase):
         self.lane.scan(self.pair.index, ref_time=1100 - (1 << 16) - 1)
         self.assertEqual(self.pair.entry().sides[1].state, "learn")
 
+    def test_scan_right_behind_an_install_takes_its_time(self):
+        lane = Lane(2)
+        pair = Pair(lane)
+        born = (1 << 24) + 77
+        pair.send(0, SYN, seq=1, tsval=300, t16=born)
+        self.assertEqual(lane.ref_time, born)
+        lane.scan(pair.index)
+        self.assertEqual(pair.entry().sides[0].state, "pending")
+        pair.send(1, SYN | ACK, seq=1, tsval=400, tsecr=300, t16=born + 4)
+        self.assertEqual((pair.entry().min_rtt, lane.counters["SAMPLES"]), (4, 1))
+
+    def test_scan_with_the_time_from_before_the_install_expires(self):
+        lane = Lane(2)
+        pair = Pair(lane)
+        pair.send(0, SYN, seq=1, tsval=300, t16=(1 << 24) + 77)
+        lane.scan(pair.index, ref_time=30)
+        self.assertEqual(pair.entry().sides[0].state, "learn")
+
     def test_scan_of_empty_entry(self):
         self.assertIsNone(self.lane.scan(self.pair.index ^ 1))
         self.assertEqual(self.lane.table[self.pair.index ^ 1], 0)
