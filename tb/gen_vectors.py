@@ -1974,7 +1974,52 @@ def build_reset_sweep():
     for lane in watched:
         check_counters(vectors, models[lane], lane, names=("SEEN_0", "SEEN_1", "KEPT_0", "KEPT_1", "FRAMING"))
     vectors.op("exported")
+    counter_reset(vectors)
     return finish(vectors)
+
+
+# A lane reset that falls just before the core side takes a lane-domain count, in steps across the part
+# of the read in which the capture lies. Each read is of a count that the part before it has made nonzero.
+# The bench takes 0 or the count, and a build with RTL_PROBES also checks that the count stood still.
+COUNT_CAPTURE_NS = {0: (14.2, 16.8), 3: (18.2, 20.8), 7: (20.6, 22.8)}
+
+
+def counter_reset(vectors):
+    rng = vectors.rng
+    vectors.case("lane_reset_at_count_capture")
+    udp = vectors.raw_desc(raw_beats(0x0A0B0C60, 0x0A0B0D60, protocol=17))
+    orphan = Desc(1, 2, 3, 4, kind=SECOND_ONLY)
+    names = list(LANE_DOMAIN)
+    for lane, (first, last) in COUNT_CAPTURE_NS.items():
+        chosen = [name for name in names if lane != 3 or not name.startswith("OVERFLOW")]
+        steps = (4 if lane == 3 else 3) * len(chosen)
+        delays = [first + (last - first) * number / (steps - 1) for number in range(steps)]
+        rng.shuffle(delays)
+        for number, delay in enumerate(delays):
+            name = chosen[number % len(chosen)]
+            part = vectors.part()
+            low = high = 3
+            if name.startswith("SEEN"):
+                for slot in range(3):
+                    vectors.place(part, 2 * lane + int(name[-1]), 2 * slot, udp)
+            elif name.startswith("KEPT"):
+                for slot in range(3):
+                    stranger = Pair(vectors, lane, reuse=True)
+                    vectors.place(part, 2 * lane + int(name[-1]), 2 * slot,
+                                  stranger.desc(0, ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+            elif name == "FRAMING":
+                for slot in range(3):
+                    vectors.place(part, 2 * lane + slot % 2, 2 * slot, orphan)
+            else:
+                low, high = 1, 40
+                for stream in (0, 1):
+                    for slot in range(48):
+                        stranger = Pair(vectors, lane, even=True, reuse=True)
+                        vectors.place(part, 2 * lane + stream, 2 * slot,
+                                      stranger.desc(0, ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+            vectors.op("send", part)
+            vectors.op("drain", 40 if high == 3 else 120)
+            vectors.op("resetat", 2, 20, lane_reg(lane, name), int(delay * 1000), low, high)
 
 
 # clock select

@@ -666,10 +666,11 @@ module sheriff_rtm_tb;
     hold_resets(mask, length_ns, length_ns);
   endtask
 
-  // reset at a given register clock cycle after a request is raised
-  task automatic sweep_register(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
-                                input int offset, input logic [31:0] expected, input logic [31:0] other);
-    logic [31:0] value;
+  // A read with a reset timed from its request: whole register cycles, a delay and up to jitter_ps more, then,
+  // for a lane given, 50 ps ahead of that lane's next rising edge, the latest that edge still sees it.
+  task automatic read_across_reset(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
+                                   input int offset, input real delay_ns, input int jitter_ps, input int lane,
+                                   output logic [31:0] value);
     fork
       begin
         reg_read(address, value);
@@ -678,14 +679,42 @@ module sheriff_rtm_tb;
         wait (reg_req);
         for (int i = 0; i < offset; i++)
           @(negedge rclk);
-        #(real'($urandom_range(0, 9000)) / 1000.0);
+        if (delay_ns > 0.0)
+          #(delay_ns);
+        if (jitter_ps > 0)
+          #(real'($urandom_range(0, jitter_ps)) / 1000.0);
+        if (lane >= 0) begin
+          wait_lane_cycles(lane, 1);
+          case (lane_clock[lane])
+            0: #(lclk_f_period / 2.0 - 0.05);
+            1: #(lclk_s_period / 2.0 - 0.05);
+            default: #(sclk_period / 2.0 - 0.05);
+          endcase
+        end
         assert_resets(mask, 1'b0);
         hold_resets(mask, length_ns, length_ns);
       end
     join
+  endtask
+
+  // reset at a given register clock cycle after a request is raised
+  task automatic sweep_register(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
+                                input int offset, input logic [31:0] expected, input logic [31:0] other);
+    logic [31:0] value;
+    read_across_reset(mask, length_ns, address, offset, 0.0, 9000, -1, value);
     if (!reg_aborted && value != expected && value != other)
       fail($sformatf("register 0x%04h read %08h across a reset, expected %08h or %08h", address, value,
                      expected, other));
+  endtask
+
+  // reset a given time after a request is raised, finer than sweep_register, accepting 0 or low to high
+  task automatic reset_at(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
+                          input real delay_ns, input logic [31:0] low, input logic [31:0] high);
+    logic [31:0] value;
+    read_across_reset(mask, length_ns, address, 0, delay_ns, 0, int'(address[10:8]), value);
+    if (!reg_aborted && value != 0 && (value < low || value > high))
+      fail($sformatf("register 0x%04h read %0d across a reset %0.3f ns into the request, expected 0 or %0d to %0d",
+                     address, value, delay_ns, low, high));
   endtask
 
   // record checks
@@ -1107,6 +1136,8 @@ module sheriff_rtm_tb;
         "balance": check_balance(arg[0][2:0], arg[1][0]);
         "timed": timed_record(int'(arg[0]), arg[1][2:0], int'(arg[2]));
         "latencies": check_latencies();
+        "resetat": reset_at(arg[0][2:0], real'(arg[1]), arg[2][15:0], real'(arg[3]) / 1000.0, extra[31:0],
+                            other[31:0]);
         "rate": measure_rate(arg[0][7:0], real'(arg[1]), int'(arg[2]));
         "figure": $display("FIGURE %s %0d", (words.size() > 1) ? words[1] : "", int'($realtime));
         "end": done = 1'b1;
@@ -1117,6 +1148,43 @@ module sheriff_rtm_tb;
     if (!done)
       fail("script ended without end");
   endtask
+
+`ifdef RTL_PROBES
+  // The core side takes a lane-clock count at the edge after rd_done. A count loaded at a handshake has passed
+  // the answer's two-flop synchronizer and one more edge by then, so it must not have moved since the third
+  // edge before. These names exist only in the RTL, and the sign-off bench may not reach inside the design,
+  // so this is built only where RTL_PROBES is defined, never for a netlist.
+  for (genvar k = 0; k < LANES; k++) begin : g_held_probe
+    realtime changed;
+    realtime edges [3];
+
+    initial begin
+      changed = 0.0;
+      edges = '{0.0, 0.0, 0.0};
+      forever begin
+        @(dut.g_lane[k].u_lane.u_lclk_counters.held);
+        changed = $realtime;
+      end
+    end
+
+    always @(posedge dut.g_lane[k].u_lane.u_lclk_counters.cclk) begin
+      realtime taken;
+      realtime since;
+      taken = $realtime;
+      since = edges[0];
+      edges = '{edges[1], edges[2], taken};
+      if (dut.g_lane[k].u_lane.u_lclk_counters.rd_done && !dut.g_lane[k].u_lane.u_lclk_counters.answer_zero)
+        fork
+          begin
+            #(0.001);
+            if (changed > since)
+              fail($sformatf("lane %0d lane-clock count changed %0.3f ns before the core side took it", k,
+                             taken - changed));
+          end
+        join_none
+    end
+  end
+`endif
 
   // main sequence
   initial begin
