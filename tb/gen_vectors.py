@@ -1979,14 +1979,17 @@ def build_reset_sweep():
 
 
 # A lane reset that falls just before the core side takes a lane-domain count, in steps across the part
-# of the read in which the capture lies. Each read is of a count that the part before it has made nonzero.
-# The bench takes 0 or the count, and a build with RTL_PROBES also checks that the count stood still.
+# of the read in which the capture lies. Every count starts from a lane reset, and each read is of a count
+# that the part before it has made nonzero. The bench takes 0 or the count, and a build with RTL_PROBES also
+# checks that the count stood still.
 COUNT_CAPTURE_NS = {0: (14.2, 16.8), 3: (18.2, 20.8), 7: (20.6, 22.8)}
 
 
 def counter_reset(vectors):
     rng = vectors.rng
     vectors.case("lane_reset_at_count_capture")
+    vectors.op("reset", 2, 20, 0, 0)
+    vectors.op("wait", 20)
     udp = vectors.raw_desc(raw_beats(0x0A0B0C60, 0x0A0B0D60, protocol=17))
     orphan = Desc(1, 2, 3, 4, kind=SECOND_ONLY)
     names = list(LANE_DOMAIN)
@@ -2017,6 +2020,7 @@ def counter_reset(vectors):
                         stranger = Pair(vectors, lane, even=True, reuse=True)
                         vectors.place(part, 2 * lane + stream, 2 * slot,
                                       stranger.desc(0, ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+            vectors.op("wait", 10)
             vectors.op("send", part)
             vectors.op("drain", 40 if high == 3 else 120)
             vectors.op("resetat", 2, 20, lane_reg(lane, name), int(delay * 1000), low, high)
