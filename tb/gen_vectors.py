@@ -343,6 +343,13 @@ def prologue(vectors, slow=()):
         vectors.op("poll", lane_reg(lane, "STATUS"), 0xF, 0xE | int(lane in slow), 2000)
 
 
+# a core reset alone, and fresh models for the cleared table
+def core_reset(vectors, settle):
+    vectors.op("reset", 1, 20, 0, 0)
+    vectors.op("wait", settle)
+    return [rtm.Lane(lane) for lane in range(LANES)]
+
+
 def check_counters(vectors, model, lane, names=None, skip=()):
     for name in names or COUNTERS:
         if name in skip:
@@ -1419,7 +1426,40 @@ def build_aging():
         closes += [models[lane].scan(desc.flow().index) for desc in held[lane]]
     vectors.expect(12, closes, mask=ALL & ~TIME_FIELD & ~EPOCH_FIELD)
     vectors.op("records", 12, 0)
+    scan_reference(vectors)
     return finish(vectors)
+
+
+# After a core reset the reference time counts up from 0, far behind these arrivals. Each lane's first SYN
+# waits in its FIFO through the table clear, so it issues as the scanner starts at index 0 and the scanner
+# reads its entry (index 0 to 3) two or four cycles behind it, before the SYN's own time has been loaded.
+# The SYN-ACK, 4 units later by its arrival time, must still find the TSval pending and give that sample.
+def scan_reference(vectors):
+    rng = vectors.rng
+    vectors.case("scan_reference_after_reset")
+    models = core_reset(vectors, 100)
+    first = vectors.part()
+    echo = vectors.part()
+    for lane in range(LANES):
+        born = rng.randrange(1 << 20, 1 << 24)
+        sequence = Sequence(vectors, first, lane)
+        flow = Connection(vectors, sequence, first=rng.randrange(2), one_stream=True, index=lane % 4, reuse=True)
+        flow.send(0, SYN, layout=1, time=born << 4)
+        flow.sequence = Sequence(vectors, echo, lane)
+        flow.send(1, SYN | ACK, layout=1, time=(born + 4) << 4)
+        flow.send(0, RST, layout=2, time=(born + 5) << 4)
+    emitted = vectors.feed(first, models)
+    emitted_echo = vectors.feed(echo, models)
+    vectors.expect(20, records_of(emitted) + records_of(emitted_echo))
+    vectors.op("send", first)
+    vectors.op("wait", 700)
+    vectors.op("send", echo)
+    vectors.op("drain", 200)
+    vectors.op("records", 20, 0)
+    for lane in range(LANES):
+        assert models[lane].counters["SAMPLES"] == 1
+        check_counters(vectors, models[lane], lane, names=("INSTALLS", "CLOSES", "SAMPLES"))
+    check_hist(vectors, models[0], 0, zeros=0)
 
 
 # back-pressure
@@ -1527,8 +1567,52 @@ def build_backpressure():
     vectors.op("drain", 200)
     vectors.op("clear")
     vectors.op("exported")
+    merge_idle(vectors)
     return finish(vectors)
 
+
+
+# merge stages on their own
+
+MERGE_STAGES = (5, 4, 3, 2, 2, 3, 4, 5)
+
+
+# Single installs, one lane at a time from an idle merge, each reaching the export one cycle a stage after
+# its lane's handshake whichever lane went before. Then a burst of each end lane at its full rate, which a
+# stage that turns late to a lone input fills the lane's record FIFO with.
+def merge_idle(vectors):
+    rng = vectors.rng
+    vectors.case("merge_idle_latency")
+    models = core_reset(vectors, 700)
+    group = vectors.part()
+    orders = (list(range(LANES)), list(reversed(range(LANES))), [3, 4, 0, 7, 2, 5, 1, 6, 0, 0, 7, 7, 4, 3])
+    for order in orders:
+        for lane in order:
+            part = vectors.part()
+            installs(vectors, part, lane, 1, stream=2 * lane + rng.randrange(2), even=True,
+                     time=rng.getrandbits(32))
+            vectors.expect(group, records_of(vectors.feed(part, models)))
+            vectors.op("timed", part, lane, MERGE_STAGES[lane])
+    vectors.op("latencies")
+    vectors.op("records", group, 0)
+
+    vectors.case("merge_idle_burst")
+    models = core_reset(vectors, 700)
+    for lane in (0, LANES - 1):
+        part = vectors.part()
+        for stream in (0, 1):
+            pairs = [Pair(vectors, lane, even=(number + stream) % 2 == 0) for number in range(32)]
+            for number, pair in enumerate(pairs):
+                vectors.place(part, 2 * lane + stream, 2 * number,
+                              pair.desc(0, SYN, tsval=rng.getrandbits(32), layout=1, time=rng.getrandbits(32)))
+            for number, pair in enumerate(pairs):
+                vectors.place(part, 2 * lane + stream, 64 + 2 * number,
+                              pair.desc(0, RST | ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+        vectors.expect(part, records_of(vectors.feed(part, models)))
+        vectors.op("send", part)
+        vectors.op("drain", 200)
+        vectors.op("records", part, 1)
+        vectors.op("rd", lane_reg(lane, "RECORD_DROPS"), MASK32, 0)
 
 
 # resets
@@ -1890,7 +1974,56 @@ def build_reset_sweep():
     for lane in watched:
         check_counters(vectors, models[lane], lane, names=("SEEN_0", "SEEN_1", "KEPT_0", "KEPT_1", "FRAMING"))
     vectors.op("exported")
+    counter_reset(vectors)
     return finish(vectors)
+
+
+# A lane reset that falls just before the core side takes a lane-domain count, in steps across the part
+# of the read in which the capture lies. Every count starts from a lane reset, and each read is of a count
+# that the part before it has made nonzero. The bench takes 0 or the count, and a build with RTL_PROBES also
+# checks that the count stood still.
+COUNT_CAPTURE_NS = {0: (14.2, 16.8), 3: (18.2, 20.8), 7: (20.6, 22.8)}
+
+
+def counter_reset(vectors):
+    rng = vectors.rng
+    vectors.case("lane_reset_at_count_capture")
+    vectors.op("reset", 2, 20, 0, 0)
+    vectors.op("wait", 20)
+    udp = vectors.raw_desc(raw_beats(0x0A0B0C60, 0x0A0B0D60, protocol=17))
+    orphan = Desc(1, 2, 3, 4, kind=SECOND_ONLY)
+    names = list(LANE_DOMAIN)
+    for lane, (first, last) in COUNT_CAPTURE_NS.items():
+        chosen = [name for name in names if lane != 3 or not name.startswith("OVERFLOW")]
+        steps = (4 if lane == 3 else 3) * len(chosen)
+        delays = [first + (last - first) * number / (steps - 1) for number in range(steps)]
+        rng.shuffle(delays)
+        for number, delay in enumerate(delays):
+            name = chosen[number % len(chosen)]
+            part = vectors.part()
+            low = high = 3
+            if name.startswith("SEEN"):
+                for slot in range(3):
+                    vectors.place(part, 2 * lane + int(name[-1]), 2 * slot, udp)
+            elif name.startswith("KEPT"):
+                for slot in range(3):
+                    stranger = Pair(vectors, lane, reuse=True)
+                    vectors.place(part, 2 * lane + int(name[-1]), 2 * slot,
+                                  stranger.desc(0, ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+            elif name == "FRAMING":
+                for slot in range(3):
+                    vectors.place(part, 2 * lane + slot % 2, 2 * slot, orphan)
+            else:
+                low, high = 1, 40
+                for stream in (0, 1):
+                    for slot in range(48):
+                        stranger = Pair(vectors, lane, even=True, reuse=True)
+                        vectors.place(part, 2 * lane + stream, 2 * slot,
+                                      stranger.desc(0, ACK, tsval=rng.getrandbits(32), time=rng.getrandbits(32)))
+            vectors.op("wait", 10)
+            vectors.op("send", part)
+            vectors.op("drain", 40 if high == 3 else 120)
+            vectors.op("resetat", 2, 20, lane_reg(lane, name), int(delay * 1000), low, high)
 
 
 # clock select

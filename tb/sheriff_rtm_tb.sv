@@ -177,6 +177,16 @@ module sheriff_rtm_tb;
     end
   end
 
+  // edge counts, for latencies in whole cycles
+  int unsigned cclk_edges = 0;
+  int unsigned lclk_f_edges = 0;
+
+  always @(posedge cclk)
+    cclk_edges++;
+
+  always @(negedge lclk_f)
+    lclk_f_edges++;
+
   // vector memories
   logic [DESC_W-1:0] desc_mem [MAX_DESC];
   logic [RAW_W-1:0] raw_mem [MAX_RAW];
@@ -196,6 +206,7 @@ module sheriff_rtm_tb;
   logic beat_loaded [STREAMS];
   int unsigned beat_idle [STREAMS];
   int unsigned beats_sent [STREAMS];
+  int unsigned beat_edge [STREAMS];
   // lane clock of each lane's streams: 0 LCLK_F, 1 LCLK_S, 2 SCLK in test mode
   int lane_clock [LANES];
 
@@ -236,6 +247,7 @@ module sheriff_rtm_tb;
       desc_data[256*s +: 256] = beat_current[s].data;
       beat_loaded[s] = 1'b0;
       beats_sent[s]++;
+      beat_edge[s] = cclk_edges;
     end else begin
       if (beat_loaded[s])
         beat_idle[s]--;
@@ -448,6 +460,7 @@ module sheriff_rtm_tb;
   int unsigned exported_count = 0;
   int unsigned lane_exported [LANES];
   int unsigned lane_marked [LANES];
+  int unsigned lane_export_edge [LANES];
   logic export_watch = 1'b0;
   logic export_held = 1'b0;
   logic [255:0] export_held_data = '0;
@@ -483,6 +496,7 @@ module sheriff_rtm_tb;
         got_queue.push_back(exp_tdata);
         exported_count++;
         lane_exported[exp_tdata[6:4]]++;
+        lane_export_edge[exp_tdata[6:4]] = cclk_edges;
       end
       export_held = exp_tvalid && !ready;
       export_held_data = exp_tdata;
@@ -652,10 +666,11 @@ module sheriff_rtm_tb;
     hold_resets(mask, length_ns, length_ns);
   endtask
 
-  // reset at a given register clock cycle after a request is raised
-  task automatic sweep_register(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
-                                input int offset, input logic [31:0] expected, input logic [31:0] other);
-    logic [31:0] value;
+  // A read with a reset timed from its request: whole register cycles, a delay and up to jitter_ps more, then,
+  // for a lane given, 50 ps ahead of that lane's next rising edge, the latest that edge still sees it.
+  task automatic read_across_reset(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
+                                   input int offset, input real delay_ns, input int jitter_ps, input int lane,
+                                   output logic [31:0] value);
     fork
       begin
         reg_read(address, value);
@@ -664,14 +679,42 @@ module sheriff_rtm_tb;
         wait (reg_req);
         for (int i = 0; i < offset; i++)
           @(negedge rclk);
-        #(real'($urandom_range(0, 9000)) / 1000.0);
+        if (delay_ns > 0.0)
+          #(delay_ns);
+        if (jitter_ps > 0)
+          #(real'($urandom_range(0, jitter_ps)) / 1000.0);
+        if (lane >= 0) begin
+          wait_lane_cycles(lane, 1);
+          case (lane_clock[lane])
+            0: #(lclk_f_period / 2.0 - 0.05);
+            1: #(lclk_s_period / 2.0 - 0.05);
+            default: #(sclk_period / 2.0 - 0.05);
+          endcase
+        end
         assert_resets(mask, 1'b0);
         hold_resets(mask, length_ns, length_ns);
       end
     join
+  endtask
+
+  // reset at a given register clock cycle after a request is raised
+  task automatic sweep_register(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
+                                input int offset, input logic [31:0] expected, input logic [31:0] other);
+    logic [31:0] value;
+    read_across_reset(mask, length_ns, address, offset, 0.0, 9000, -1, value);
     if (!reg_aborted && value != expected && value != other)
       fail($sformatf("register 0x%04h read %08h across a reset, expected %08h or %08h", address, value,
                      expected, other));
+  endtask
+
+  // reset a given time after a request is raised, finer than sweep_register, accepting 0 or low to high
+  task automatic reset_at(input logic [2:0] mask, input real length_ns, input logic [15:0] address,
+                          input real delay_ns, input logic [31:0] low, input logic [31:0] high);
+    logic [31:0] value;
+    read_across_reset(mask, length_ns, address, 0, delay_ns, 0, int'(address[10:8]), value);
+    if (!reg_aborted && value != 0 && (value < low || value > high))
+      fail($sformatf("register 0x%04h read %0d across a reset %0.3f ns into the request, expected 0 or %0d to %0d",
+                     address, value, delay_ns, low, high));
   endtask
 
   // record checks
@@ -764,6 +807,59 @@ module sheriff_rtm_tb;
     $display("share of lanes %08b: %0d, of lanes %08b: %0d", first, count[0], second, count[1]);
     if (count[0] - count[1] > limit || count[1] - count[0] > limit || count[0] == 0)
       fail($sformatf("lanes %08b exported %0d records and lanes %08b %0d", first, count[0], second, count[1]));
+  endtask
+
+  // Record latency through the merge. Every lane runs on LCLK_F, and 16 lane cycles are 18 core cycles, so a
+  // descriptor sent on a multiple of 16 lane cycles meets the crossing and the slot phase the same way each
+  // time, and lanes differ only in the merge.
+  int latency_lane [$];
+  int latency_stages [$];
+  int latency_cycles [$];
+
+  task automatic timed_record(input int part, input logic [2:0] lane, input int stages);
+    int stream;
+    int unsigned target;
+    int unsigned earlier;
+    stream = -1;
+    for (int i = 0; i < desc_count; i++)
+      if (int'(desc_mem[i][71:56]) == part)
+        stream = int'(desc_mem[i][3:0]);
+    if (stream < 0 || stream / 2 != int'(lane)) begin
+      fail($sformatf("part %0d has no descriptor for lane %0d", part, lane));
+      return;
+    end
+    earlier = lane_exported[lane];
+    do begin
+      @(negedge lclk_f);
+      #(0.1);
+    end while (lclk_f_edges % 16 != 15 || stream_busy(stream));
+    send_part(part, 1);
+    target = beats_sent[stream] + beat_queue[stream].size() + 32'(beat_loaded[stream]);
+    wait (beats_sent[stream] >= target);
+    wait (lane_exported[lane] != earlier);
+    latency_lane.push_back(int'(lane));
+    latency_stages.push_back(stages);
+    latency_cycles.push_back(int'(lane_export_edge[lane] - beat_edge[stream]));
+  endtask
+
+  // one cycle a stage: less its stages, every lane's latency is the same
+  task automatic check_latencies();
+    int least;
+    least = 1 << 30;
+    foreach (latency_cycles[i])
+      if (latency_cycles[i] - latency_stages[i] < least)
+        least = latency_cycles[i] - latency_stages[i];
+    foreach (latency_cycles[i]) begin
+      $display("latency lane %0d: %0d cycles from the last beat to the export, %0d stages", latency_lane[i],
+               latency_cycles[i], latency_stages[i]);
+      if (latency_cycles[i] - latency_stages[i] != least)
+        fail($sformatf("lane %0d record took %0d cycles to the export, %0d more than %0d stages allow",
+                       latency_lane[i], latency_cycles[i], latency_cycles[i] - latency_stages[i] - least,
+                       latency_stages[i]));
+    end
+    latency_lane.delete();
+    latency_stages.delete();
+    latency_cycles.delete();
   endtask
 
   // a few shift cycles in test mode, with the monitors off because every register then runs on SCLK. Only a
@@ -1038,6 +1134,10 @@ module sheriff_rtm_tb;
             fail($sformatf("EXPORTED %0d, %0d records seen on the stream", value, exported_count));
         end
         "balance": check_balance(arg[0][2:0], arg[1][0]);
+        "timed": timed_record(int'(arg[0]), arg[1][2:0], int'(arg[2]));
+        "latencies": check_latencies();
+        "resetat": reset_at(arg[0][2:0], real'(arg[1]), arg[2][15:0], real'(arg[3]) / 1000.0, extra[31:0],
+                            other[31:0]);
         "rate": measure_rate(arg[0][7:0], real'(arg[1]), int'(arg[2]));
         "figure": $display("FIGURE %s %0d", (words.size() > 1) ? words[1] : "", int'($realtime));
         "end": done = 1'b1;
@@ -1048,6 +1148,43 @@ module sheriff_rtm_tb;
     if (!done)
       fail("script ended without end");
   endtask
+
+`ifdef RTL_PROBES
+  // The core side takes a lane-clock count at the edge after rd_done. A count loaded at a handshake has passed
+  // the answer's two-flop synchronizer and one more edge by then, so it must not have moved since the third
+  // edge before. These names exist only in the RTL, and the sign-off bench may not reach inside the design,
+  // so this is built only where RTL_PROBES is defined, never for a netlist.
+  for (genvar k = 0; k < LANES; k++) begin : g_held_probe
+    realtime changed;
+    realtime edges [3];
+
+    initial begin
+      changed = 0.0;
+      edges = '{0.0, 0.0, 0.0};
+      forever begin
+        @(dut.g_lane[k].u_lane.u_lclk_counters.held);
+        changed = $realtime;
+      end
+    end
+
+    always @(posedge dut.g_lane[k].u_lane.u_lclk_counters.cclk) begin
+      realtime taken;
+      realtime since;
+      taken = $realtime;
+      since = edges[0];
+      edges = '{edges[1], edges[2], taken};
+      if (dut.g_lane[k].u_lane.u_lclk_counters.rd_done && !dut.g_lane[k].u_lane.u_lclk_counters.answer_zero)
+        fork
+          begin
+            #(0.001);
+            if (changed > since)
+              fail($sformatf("lane %0d lane-clock count changed %0.3f ns before the core side took it", k,
+                             taken - changed));
+          end
+        join_none
+    end
+  end
+`endif
 
   // main sequence
   initial begin
