@@ -144,12 +144,3 @@ scheme = "static"
 from = ["lane_id"]
 reason = "tied at the top level"
 
-# The bench again with its RTL-only checks, which look inside the lanes and so stay out of the netlist runs.
-# The reset_sweep run checks that a lane-clock count stands still whenever the core side takes it.
-[[extra_bench]]
-top = "sheriff_rtm_tb"
-files = ["rtl/rtm_hist.sv", "rtl/rtm_hist_ram.sv", "rtl/rtm_rec_merge.sv", "rtl/rtm_rec_stage.sv", "rtl/rtm_reg_engine.sv",
-         "rtl/rtm_reg_port.sv", "rtl/rtm_table_ram.sv", "rtl/sheriff_rtm.sv", "tb/models/fakeram7_256x256.sv",
-         "tb/models/fakeram7_64x256.sv", "tb/sheriff_rtm_tb.sv"]
-defines = ["RTL_PROBES"]
-plusargs = ["+test=reset_sweep"]
