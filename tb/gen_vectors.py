@@ -1460,6 +1460,39 @@ def scan_reference(vectors):
         assert models[lane].counters["SAMPLES"] == 1
         check_counters(vectors, models[lane], lane, names=("INSTALLS", "CLOSES", "SAMPLES"))
     check_hist(vectors, models[0], 0, zeros=0)
+    idle_close_time(vectors, models)
+
+
+# An install on every lane, then silence until the scanner closes it. The reference time counts on by itself
+# from the install's time, 32 units below a 4,096 boundary, so the close record's time lies above that
+# boundary (1 to 64 us later) and its bit 17 is 0.
+def idle_close_time(vectors, models):
+    rng = vectors.rng
+    vectors.case("idle_close_time")
+    part = vectors.part()
+    group = vectors.part()
+    flows = {}
+    for lane in range(LANES):
+        block = rng.randrange(1 << 14) & ~(1 << 5)
+        sequence = Sequence(vectors, part, lane)
+        flow = Connection(vectors, sequence, first=rng.randrange(2), one_stream=True)
+        flow.send(0, SYN, layout=1, time=((block << 12) - 32) << 4)
+        flows[lane] = (flow, block)
+    vectors.expect(group, records_of(vectors.feed(part, models)))
+    vectors.op("send", part)
+    vectors.op("drain", 300)
+    for lane in range(LANES):
+        vectors.op("wr", lane_reg(lane, "IDLE_EPOCHS"), 8)
+    for lane in range(LANES):
+        vectors.op("wr", lane_reg(lane, "EPOCH_CYCLES"), 0x40)
+    closes = []
+    for lane, (flow, block) in flows.items():
+        models[lane].idle_epochs = 8
+        models[lane].epoch = 9
+        closes.append(models[lane].scan(flow.flow.index, ref_time=block << 12))
+    vectors.expect(group, closes, mask=ALL & ~(0xFFF << 42) & ~EPOCH_FIELD)
+    vectors.op("wait", 2000)
+    vectors.op("records", group, 0)
 
 
 # back-pressure
@@ -1577,6 +1610,33 @@ def build_backpressure():
 MERGE_STAGES = (5, 4, 3, 2, 2, 3, 4, 5)
 
 
+# Two installs on one macro from both streams of an end lane at one edge, so the second issues two cycles
+# after the first. With the neighbour lane sending all the while, the end stage holds the first while the next
+# stage serves the neighbour, and must take the second as it arrives to pass it on the next turn. The second
+# then reaches the export at most one cycle later than from an idle merge.
+def timed_pair(vectors, group, models, lane, busy):
+    rng = vectors.rng
+    part = vectors.part()
+    if busy is not None:
+        for stream in (0, 1):
+            pair = Pair(vectors, busy, even=stream == 0)
+            for number in range(200):
+                if number % 2 == 0:
+                    desc = pair.desc(0, SYN, tsval=rng.getrandbits(32), layout=1, time=rng.getrandbits(32))
+                else:
+                    desc = pair.desc(1, RST, layout=2, time=rng.getrandbits(32))
+                vectors.place(part, 2 * busy + stream, 2 * number, desc)
+    for stream in (0, 1):
+        installs(vectors, part, lane, 1, start=0 if busy is None else 160, stream=2 * lane + stream, even=True,
+                 time=rng.getrandbits(32))
+    emitted = vectors.feed(part, models)
+    vectors.expect(group, records_of(emitted, (lane,)))
+    if busy is not None:
+        vectors.expect(group, records_of(emitted, (busy,)), must=False)
+    vectors.op("timedpair", part, lane, MERGE_STAGES[lane], 0 if busy is None else 1)
+    vectors.op("drain", 300)
+
+
 # Single installs, one lane at a time from an idle merge, each reaching the export one cycle a stage after
 # its lane's handshake whichever lane went before. Then a burst of each end lane at its full rate, which a
 # stage that turns late to a lone input fills the lane's record FIFO with.
@@ -1613,6 +1673,19 @@ def merge_idle(vectors):
         vectors.op("drain", 200)
         vectors.op("records", part, 1)
         vectors.op("rd", lane_reg(lane, "RECORD_DROPS"), MASK32, 0)
+
+    vectors.case("merge_pair_behind_busy_lane")
+    models = core_reset(vectors, 700)
+    group = vectors.part()
+    for lane in (0, LANES - 1, 0, LANES - 1):
+        part = vectors.part()
+        installs(vectors, part, lane, 1, stream=2 * lane + rng.randrange(2), even=True, time=rng.getrandbits(32))
+        vectors.expect(group, records_of(vectors.feed(part, models)))
+        vectors.op("timed", part, lane, MERGE_STAGES[lane])
+    for lane, busy in ((0, None), (LANES - 1, None), (0, 1), (LANES - 1, LANES - 2)):
+        timed_pair(vectors, group, models, lane, busy)
+    vectors.op("latencies")
+    vectors.op("records", group, 1)
 
 
 # resets

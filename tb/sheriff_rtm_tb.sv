@@ -461,6 +461,7 @@ module sheriff_rtm_tb;
   int unsigned lane_exported [LANES];
   int unsigned lane_marked [LANES];
   int unsigned lane_export_edge [LANES];
+  int unsigned lane_previous_edge [LANES];
   logic export_watch = 1'b0;
   logic export_held = 1'b0;
   logic [255:0] export_held_data = '0;
@@ -496,6 +497,7 @@ module sheriff_rtm_tb;
         got_queue.push_back(exp_tdata);
         exported_count++;
         lane_exported[exp_tdata[6:4]]++;
+        lane_previous_edge[exp_tdata[6:4]] = lane_export_edge[exp_tdata[6:4]];
         lane_export_edge[exp_tdata[6:4]] = cclk_edges;
       end
       export_held = exp_tvalid && !ready;
@@ -842,6 +844,38 @@ module sheriff_rtm_tb;
     latency_cycles.push_back(int'(lane_export_edge[lane] - beat_edge[stream]));
   endtask
 
+  // Two records of one lane, from descriptors on both streams at one lane edge, which issue two cycles apart.
+  // The second one's latency is judged in check_latencies against the single records, within slack cycles.
+  int pair_lane [$];
+  int pair_stages [$];
+  int pair_cycles [$];
+  int pair_slack [$];
+
+  task automatic timed_pair(input int part, input logic [2:0] lane, input int stages, input int slack);
+    int stream;
+    int unsigned target [2];
+    int unsigned earlier;
+    stream = 2 * int'(lane);
+    earlier = lane_exported[lane];
+    do begin
+      @(negedge lclk_f);
+      #(0.1);
+    end while (lclk_f_edges % 16 != 15 || stream_busy(stream) || stream_busy(stream + 1));
+    send_part(part, 1);
+    for (int s = 0; s < 2; s++)
+      target[s] = beats_sent[stream + s] + beat_queue[stream + s].size() + 32'(beat_loaded[stream + s]);
+    wait (beats_sent[stream] >= target[0] && beats_sent[stream + 1] >= target[1]);
+    if (beat_edge[stream] != beat_edge[stream + 1])
+      fail($sformatf("lane %0d pair sent on two edges", lane));
+    wait (lane_exported[lane] >= earlier + 2);
+    #(0.1);
+    pair_lane.push_back(int'(lane));
+    pair_stages.push_back(stages);
+    pair_cycles.push_back(int'(lane_export_edge[lane] - beat_edge[stream]));
+    pair_slack.push_back(slack);
+    $display("pair lane %0d: records %0d cycles apart", lane, lane_export_edge[lane] - lane_previous_edge[lane]);
+  endtask
+
   // one cycle a stage: less its stages, every lane's latency is the same
   task automatic check_latencies();
     int least;
@@ -849,6 +883,19 @@ module sheriff_rtm_tb;
     foreach (latency_cycles[i])
       if (latency_cycles[i] - latency_stages[i] < least)
         least = latency_cycles[i] - latency_stages[i];
+    foreach (pair_cycles[i]) begin
+      int extra;
+      extra = pair_cycles[i] - pair_stages[i] - least;
+      $display("latency lane %0d pair: %0d cycles from the last beat to the second export, %0d stages",
+               pair_lane[i], pair_cycles[i], pair_stages[i]);
+      if (extra < 2 || extra > 2 + pair_slack[i])
+        fail($sformatf("lane %0d second record of a pair took %0d cycles to the export, %0d more than its stages and the two-cycle issue allow",
+                       pair_lane[i], pair_cycles[i], extra - 2));
+    end
+    pair_lane.delete();
+    pair_stages.delete();
+    pair_cycles.delete();
+    pair_slack.delete();
     foreach (latency_cycles[i]) begin
       $display("latency lane %0d: %0d cycles from the last beat to the export, %0d stages", latency_lane[i],
                latency_cycles[i], latency_stages[i]);
@@ -1135,6 +1182,7 @@ module sheriff_rtm_tb;
         end
         "balance": check_balance(arg[0][2:0], arg[1][0]);
         "timed": timed_record(int'(arg[0]), arg[1][2:0], int'(arg[2]));
+        "timedpair": timed_pair(int'(arg[0]), arg[1][2:0], int'(arg[2]), int'(arg[3]));
         "latencies": check_latencies();
         "resetat": reset_at(arg[0][2:0], real'(arg[1]), arg[2][15:0], real'(arg[3]) / 1000.0, extra[31:0],
                             other[31:0]);
