@@ -73,7 +73,7 @@ gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)
 
 .PHONY: all ci ci-flow lane top lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route \
 	lane-final lane-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final \
-	handoff scan-shift four-state clock-switch netlist-cases flat-timing clock-tree utilization slvt-share \
+	handoff scan-shift four-state clock-switch netlist-cases rtl-probes flat-timing clock-tree utilization slvt-share \
 	ir-split analysis-cases flow-cases signoff check-floorplan floorplan-cases clean-lane clean-top
 
 all: lane top
@@ -293,6 +293,14 @@ four-state: $(LANE_NETLIST) $(TOP_NETLIST)
 
 clock-switch: $(LANE_NETLIST)
 	$(PYTHON) scripts/clock_switch.py --lane $(LANE_NETLIST) --out $(NETSIM)/clock_switch
+
+# the bench's RTL-only checks, which name the lanes' internals and so cannot run in sign-off's bench, and a
+# count capture that the lane reset clears, which they must catch
+rtl-probes:
+	$(PYTHON) scripts/rtl_probes.py --work build/rtl_probes/design --test reset_sweep
+	@$(EXPECT_FAILURE) tests/cases/rtl_probes/held_cleared_by_reset.expect $(PYTHON) scripts/rtl_probes.py \
+	  --work build/rtl_probes/held_cleared_by_reset --test reset_sweep \
+	  --patch tests/cases/rtl_probes/held_cleared_by_reset.patch
 
 netlist-cases: $(LANE_NETLIST)
 	@for case in tests/cases/scan_shift/*.json; do \

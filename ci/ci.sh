@@ -8,6 +8,7 @@ source ci/steps.sh
 # model, RTL and bench, beside the lane's flow through placement with its floorplan check and the top's
 # netlist with the lanes as black boxes
 start model /usr/bin/python3 -m unittest discover -s model/tests -t .
+start rtl_probes make rtl-probes
 start function_top signoff run signoff/sheriff_rtm.toml --only lock,design,bench,coverage,mutants --out "$out/function_top"
 start function_lane signoff run signoff/rtm_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function_lane"
 start flow make ci-flow

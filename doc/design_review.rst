@@ -5,7 +5,8 @@ Each row is a fault shown with a concrete case against the plan, with its severi
 and what covers it. Rows 1 to 14 were found in the first plan. Rows 15 to 19 were found in a second review of the
 fixed plan, and their fixes are the TS states, the sequence state, aging closes that wait for a record place, the
 running reference time and capture after a joint reset. Rows 20 to 23 were found while this specification was
-written, and row 23 is still open. Rows 24 to 26 were found by the testbench in the RTL and are fixed. Results
+written, and row 23 is still open. Rows 24 to 26 were found by the testbench in the RTL and are fixed. Rows 27
+to 30 were found against the specification in the laid-out RTL and in the hand-off constraints, and are fixed. Results
 of the runs named here are kept in the runs record, not in this table.
 
 .. list-table::
@@ -230,3 +231,44 @@ of the runs named here are kept in the runs record, not in this table.
      - medium
      - Fixed. The arbiter does not take a FIFO's head while that FIFO's read side is in reset.
      - ``+test=reset_lane`` (cases ``lane_reset_in_traffic`` and ``lane_reset_with_idle_fifos``)
+   * - 27
+     - A merge stage registered its readies from the last grant, which stayed on the own input while neither input
+       waited. A record arriving on the other input found its ready low for a cycle. A lone lane sending both
+       streams' installs and closes at 0.89 records a cycle, with ``exp_tready`` held high, met such a turn at
+       three or four stages and lost an install record in ``RECORD_DROPS``, and a single install from lane 0
+       reached the export up to six cycles after one from lane 3 instead of three.
+     - high
+     - Fixed. An empty stage raises both readies, and two records taken together fill the output and skid
+       registers in turn. While a stage holds a record, the readies follow the input that waits or was taken last.
+     - ``+test=backpressure`` (cases ``merge_idle_latency``, every lane's latency against its number of stages,
+       ``merge_idle_burst``, full-rate bursts from lanes 0 and 7 with no drop, and ``merge_pair_behind_busy_lane``)
+   * - 28
+     - A scan op carried the reference time of its P cycle. Issued just behind the first install after a core
+       reset, it read the new first-seen time through the bypass and judged it against the reference time from
+       before the install's load, which after the reset has no relation to ``t16``. The new pending TSval was
+       expired in about half of all cases and its echo gave no sample. A lane silent long enough for the
+       reference time to drift 2^16 units from the MAC's time had the same fault.
+     - medium
+     - Fixed. A scan op takes the reference time as it enters U1, including the load of the op then in U2, so it
+       is never older than a first-seen time that the op reads.
+     - ``+test=aging`` (case ``scan_reference_after_reset``, every lane); model tests of the scan's time in
+       ``test_aging.py``
+   * - 29
+     - A lane reset cleared the captured lane-clock count at the lane edge after ``lclk_rst_n`` fell. With a read
+       completing in the same window, the core side could take the count while it changed, and read a value that
+       was neither the count nor 0.
+     - medium
+     - Fixed. The count is taken only at the lane edge that answers a request and is not cleared by the lane
+       reset.
+     - ``+test=reset_sweep`` (case ``lane_reset_at_count_capture``) with its RTL-only check that the count stands
+       still whenever the core side takes it, run by ``make rtl-probes`` in CI and not in sign-off's bench, coverage
+       or mutants, which cannot reach the lanes' internals
+   * - 30
+     - The hand-off constraints of each mode were written with only the slow corner loaded, so the descriptor
+       minimum counted from each lane's slow-corner arrival at every corner. Timed at FF with the delivered
+       netlist and parasitics, the descriptor inputs showed about 190 ps more hold margin than the 40 ps budget
+       gives.
+     - medium
+     - Fixed. The constraints are written for each mode and corner, each from a session with that corner alone
+       and its own lane arrival.
+     - ``make handoff``. Flat timing of the delivered fast-corner constraints has not yet been run.

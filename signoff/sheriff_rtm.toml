@@ -88,11 +88,3 @@ reason = "four-phase request level into the core clock, busy and done back into 
 scheme = "qualified"
 from = ["u_reg_port.host_we", "u_reg_port.host_addr", "u_reg_port.host_wdata", "u_reg_port.u_engine.rdata"]
 reason = "request and answer words, held while the request level and done pass their synchronizers"
-
-# The bench again with its RTL-only checks, which look inside the lanes and so stay out of the netlist runs.
-# The reset_sweep run checks that a lane-clock count stands still whenever the core side takes it.
-[[extra_bench]]
-top = "sheriff_rtm_tb"
-files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_64x256.sv", "tb/sheriff_rtm_tb.sv"]
-defines = ["RTL_PROBES"]
-plusargs = ["+test=reset_sweep"]
