@@ -20,7 +20,14 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 
 ## Targets and results
 
-The design is not signed off. Route-9's lane is route-8's routed lane with its last hold misses taken by
+The design is not signed off. The RTL of 6528052 mends three faults against the specification (rows 27 to 29
+of the design review): a merge stage's readies after an idle cycle, the reference time that a scan op judges
+against, and the captured lane-clock count under a lane reset. The hand-off constraints are now written for
+each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. The top has not yet
+been laid out from it, so every top layout figure below is route-12's, built from the RTL of 92e9631, and the
+lane layout figures are route-8's to route-11's, built from older RTL as well.
+
+Route-9's lane is route-8's routed lane with its last hold misses taken by
 swapping fifteen cells one threshold-voltage flavour slower on the routed database: its complete sign-off run
 ends SIGNOFF PASS, again in route-10 and route-11, and the project's scan shift, four-state and clock-switch
 checks pass on its netlist. Route-12's top is route-10's routed top through a repair stage, which takes hold
@@ -36,9 +43,9 @@ estimates.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e668208 |
-| Bench runs on the RTL | all pass | 12 of 12 runs at each level, the review run with five more lane cases and the clock-switch run with the switch-order case (the bench check's 18 and 19 items pass) | signoff bench in the complete runs of route-11's lane and route-12's top (bench of ae58a5a) |
-| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, b21459c |
-| Mutants, all modules / control | 85% of 30 / 70% of 20 | top 27 of 30 (one more proved equivalent) / 20 of 20; lane 30 of 30 / 19 of 20 (survivors listed below) | signoff mutants in the complete runs of route-11's lane and route-12's top (bench of ae58a5a) |
+| Bench runs on the RTL | all pass | 12 of 12 runs at each level, with the cases of design review rows 27 to 29 (the bench check's 18 items at the lane and 19 at the top pass); the RTL-only check that a captured lane-clock count stands still, in the reset_sweep run (`make rtl-probes`) | signoff bench and rtl_probes.py, edb950a |
+| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, edb950a |
+| Mutants, all modules / control | 85% of 30 / 70% of 20 | top 27 of 30 / 20 of 20; lane 30 of 30 (two more proved equivalent) / 19 of 20 (survivors listed below) | signoff mutants, edb950a |
 | Lane cells | about 26,000 | 41,358 at synthesis, 46,020 routed (2,876 hold buffers) besides 1,863 taps | route-8 |
 | Top logic cells | about 14,000 | 16,576 at synthesis (16,266 before the export stage lost its clock gate), 40,479 routed besides 9,380 taps (route-11: 40,436; route-7: 38,956, 10,255 of them hold buffers) | route-10 synthesis; route-12 (slvt_share.py) |
 | Lane utilization | 58% | 62.4% routed | route-8 (utilization.py) |
@@ -98,6 +105,9 @@ Route-9's lane is signed off at its own level.
 
 Open, each with its figure in signoff/pending:
 
+- The top has not been laid out or signed off on the RTL of 6528052, and the hand-off constraints of each
+  mode at FF have not been timed with a delivered netlist and parasitics, so it is not yet shown that they
+  give the descriptor hold figure that flat timing gives.
 - Route-12's top has no timing, slew, clock or DRC miss at sign-off, and its complete run ends SIGNOFF OPEN,
   open only on the sdc check's two 'tool:' rows below, so the top cannot reach SIGNOFF PASS while they stand.
 - Flat timing on route-12 meets setup in every mode and misses hold on the descriptor inputs by up to 26.7 ps
@@ -136,6 +146,13 @@ Open, each with its figure in signoff/pending:
   reads and writes in the same order in zero-delay simulation. One of the lane's survives (a table read
   enable whose extra reads reach no output). The lane clock mux's enable synchronizer, a survivor until
   route-9, is caught by the clock-switch run's switch-order case. Both levels pass the mutants check.
+- The tests of rows 27 to 29 have known limits. The check that a captured lane-clock count stands still
+  names the lanes' internals, so it runs on the RTL only (`make rtl-probes`, reset_sweep alone) and not in
+  sign-off's coverage, mutants or gate-level runs. The merge latency cases compare lanes with one another
+  and allow one cycle more than a cycle model gives, a bound that the specification does not state. The
+  record pair behind a busy lane catches the rec_stage mutant by one cycle and was run with seeds 1 to 3
+  only. The scan-op reference time is tested after a core reset only, not after a drift of 2^16 units on
+  a silent lane. None of these cases has been run on a netlist outside sign-off's gate-level check.
 
 ## Using the repository
 
@@ -145,9 +162,10 @@ platform files (`$FLOW_HOME/platforms/asap7`). The test command, which CI calls 
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's
+It runs the model's tests, the bench's RTL-only check with its bad case (`make rtl-probes`),
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's
 flow through placement with the floorplan and scan check, the bad cases of the floorplan and analysis checks,
 and `signoff run --early` on both levels. `make signoff` rebuilds both levels from the sources to GDS, runs
 `signoff` on each and every project check (it takes hours and runs outside CI). Other targets: `make lane`,
-`make top`, `make handoff` (GDS, LEF, Liberty a corner, netlists, SPEF and the SDC of each mode under
-build/handoff), `make scan-shift four-state clock-switch netlist-cases`.
+`make top`, `make handoff` (GDS, LEF, Liberty a corner, netlists, SPEF and the SDC of each mode at each
+corner under build/handoff), `make scan-shift four-state clock-switch netlist-cases`.
