@@ -304,6 +304,27 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 0 after each session of the clock stage; LVS, DRC (sampled windows) and routing clean
      - 5,290.3 top cells (with taps), 46,244.1 macros
 
+   * - route-13
+     - rtm_lane
+     - the RTL of 6528052 from synthesis, repair stage holding 12 ps (1ff3c80), complete sign-off run;
+       the first build, at 5 ps, failed sign-off slack
+     - sign-off: +31.9; global route CCLK +47.1, LCLK_F +69.8
+     - 0 (sign-off)
+     - +2.1 at FF (f200, f100), +0.3 (shift) at sign-off; first build -0.6 and -2.0
+     - 0
+     - 0 after 6 iterations (25,496 after the first)
+     - 8,861.6 (with taps)
+
+   * - route-13
+     - sheriff_rtm
+     - the RTL of 6528052 on route-13's first lane build, stopped after global route
+     - global route: CCLK -31.4 (exp_tready to u_rec_merge.sent)
+     - n/a
+     - n/a
+     - 418 in 329 gcells
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -343,5 +364,8 @@ Records
   sizes drivers for slew, its first complete sign-off run, and the cause of the flat shift misses.
 - :doc:`route-12` a clock stage on route-11's routed top that moves one port register to another leaf and
   balances the lane and scan clock trunks lane by lane, its complete sign-off run, and flat timing after it.
+- :doc:`route-13` the mended RTL (merge stages' readies, scan-op reference time, captured lane-clock count),
+  the lane rebuilt and signed off with a wider hold margin in the repair stage, and the top's first global
+  route.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

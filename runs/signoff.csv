@@ -2,19 +2,19 @@ name,figure,value
 rtm_lane,bench_desc_mps,562
 rtm_lane,bench_traffic_end_ns,4920
 rtm_lane,bench_traffic_start_ns,1720
-rtm_lane,cell_area_um2,8827.59
+rtm_lane,cell_area_um2,8807.24
 rtm_lane,core_area_um2,14234.9
 rtm_lane,die_area_um2,14494.4
 rtm_lane,excepted_endpoints,1676
 rtm_lane,exceptions,25
-rtm_lane,hold_slack_ns,0.003953
+rtm_lane,hold_slack_ns,0.000311
 rtm_lane,max_delays_ns,12.3334
 rtm_lane,period_ns,0.888889
-rtm_lane,power_mw,15.9609
-rtm_lane,setup_slack_ns,0.021143
-rtm_lane,synth_cells,41358
+rtm_lane,power_mw,16.0016
+rtm_lane,setup_slack_ns,0.031883
+rtm_lane,synth_cells,41445
 rtm_lane,timed_endpoints,91323
-rtm_lane,wire_length_um,367677
+rtm_lane,wire_length_um,369986
 sheriff_rtm,bench_desc_mps,562
 sheriff_rtm,bench_traffic_end_ns,4920
 sheriff_rtm,bench_traffic_start_ns,1720

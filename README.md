@@ -23,11 +23,13 @@ and the design review in [doc/design_review.rst](doc/design_review.rst). Runs ar
 The design is not signed off. The RTL of 6528052 mends three faults against the specification (rows 27 to 29
 of the design review): a merge stage's readies after an idle cycle, the reference time that a scan op judges
 against, and the captured lane-clock count under a lane reset. The hand-off constraints are now written for
-each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. The top has not yet
-been laid out from it, so every top layout figure below is route-12's, built from the RTL of 92e9631, and the
-lane layout figures are route-8's to route-11's, built from older RTL as well.
+each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. Route-13's lane,
+laid out from it with the repair stage's hold margin raised to 12 ps, ends SIGNOFF PASS in one complete run,
+and its project checks pass on its netlist; the lane rows give its figures where they name route-13. The top
+has not yet been laid out from this RTL, so every top layout figure below is route-12's, built from the RTL of
+92e9631 on route-9's lane.
 
-Route-9's lane is route-8's routed lane with its last hold misses taken by
+Before that, route-9's lane was route-8's routed lane with its last hold misses taken by
 swapping fifteen cells one threshold-voltage flavour slower on the routed database: its complete sign-off run
 ends SIGNOFF PASS, again in route-10 and route-11, and the project's scan shift, four-state and clock-switch
 checks pass on its netlist. Route-12's top is route-10's routed top through a repair stage, which takes hold
@@ -46,25 +48,25 @@ estimates.
 | Bench runs on the RTL | all pass | 12 of 12 runs at each level, with the cases of design review rows 27 to 29 (the bench check's 18 items at the lane and 19 at the top pass); the RTL-only check that a captured lane-clock count stands still, in the reset_sweep run (`make rtl-probes`) | signoff bench and rtl_probes.py, edb950a |
 | Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, edb950a |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | top 27 of 30 / 20 of 20; lane 30 of 30 (two more proved equivalent) / 19 of 20 (survivors listed below) | signoff mutants, edb950a |
-| Lane cells | about 26,000 | 41,358 at synthesis, 46,020 routed (2,876 hold buffers) besides 1,863 taps | route-8 |
-| Top logic cells | about 14,000 | 16,576 at synthesis (16,266 before the export stage lost its clock gate), 40,479 routed besides 9,380 taps (route-11: 40,436; route-7: 38,956, 10,255 of them hold buffers) | route-10 synthesis; route-12 (slvt_share.py) |
-| Lane utilization | 58% | 62.4% routed | route-8 (utilization.py) |
+| Lane cells | about 26,000 | 41,445 at synthesis, 45,830 routed (2,592 hold buffers) besides 1,863 taps (route-8: 41,358 and 46,020) | route-13 |
+| Top logic cells | about 14,000 | 19,186 at synthesis of the mended RTL, whose merge stages gained skid muxes (route-10: 16,576); 40,479 routed besides 9,380 taps on route-12 (route-11: 40,436; route-7: 38,956, 10,255 of them hold buffers) | route-13 synthesis; route-12 (slvt_share.py) |
+| Lane utilization | 58% | 62.3% routed (route-8: 62.4%) | route-13 (utilization.py) |
 | Top utilization at the 5:1 aspect | 52% | 48.9% of the routed top's cells and macros in the die of 1058.4 x 211.7 um that the lane band and the port strip set (utilization.py fails on it); 46.7% at synthesis | route-11 and route-12 (utilization.py) |
 | Outline at 58% / 52% from the measured areas | derived | die 1095.8 x 219.2 um (240,152 um2), lane 135.2 x 123.0 um, top then 49.5% | specification, Outline |
-| Lane timing at global route, SS / FF | no negative slack | CCLK +40.1, LCLK_F +78.1, LCLK_S +558.0 / CCLK +209.5 ps; shift hold +16.5 / +10.0 ps | route-8 |
+| Lane timing at global route, SS / FF | no negative slack | CCLK +47.1, LCLK_F +69.8, LCLK_S +560.6 / CCLK +202.5 ps; shift hold +19.6 / +10.1 ps (route-8: CCLK +40.1 / +209.5 ps) | route-13 |
 | Top timing at global route, SS / FF | no negative slack | CCLK +5.5, LCLK_F +31.2 / CCLK +180.6, LCLK_F +101.2 ps; shift hold +25.9 / +3.5 ps after the second session | route-10 (global-route parasitics) |
 | CCLK skew and insertion on a routed layout, SS | 100 ps, 595 ps | skew 140.6 ps over the block (112.7 at FF), insertion 789.7 ps; top registers 706.7 to 783.3 ps, macros 649.1 to 722.9, lanes 700.3 to 789.7 (route-7: skew 186.8 ps, insertion 762.9 ps) | clock_tree.py on route-12 |
 | Lane clocks on a routed layout, SS | 80 ps skew, 714 ps insertion | skew within a lane 41.8 ps; insertion 929.8 to 958.9 ps (LCLK_F) and 927.8 to 962.6 ps (LCLK_S) over the eight lanes, met at FF, where the lanes' latest registers lie within 11.7 ps (LCLK_F) and 23.5 ps (LCLK_S) of each other (route-11: 900.6 to 941.1 ps and 878.9 to 939.9 ps) | clock_tree.py on route-12 |
 | SLVT share | at most 28% | 6.5% of 408,639 cells (routed lane and top, eight lanes counted) | slvt_share.py on route-12 |
-| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990, restitched by clock leaf after the tree; the shift simulation, with the descriptors changing at random, passes 8 of 8 chains on route-9's lane netlist, and 68 of 68 on route-12's top with its lanes | scan_shift.py on route-12 (both levels) |
-| Four-state check | no control output unknown after reset | pass with 8 outputs on route-9's lane netlist, and with 101 outputs on route-12's top | four_state.py on route-12 (both levels) |
-| Clock-switch check | 200 switches a lane | pass on route-9's lane netlist, 8 of 8 lanes (shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles) | clock_switch.py on route-9 |
-| Lane detailed route | no violations | 0 after 9 passes (25,562 after the first), 5,329 s at 8 threads | route-8 |
-| Lane sign-off, every check | SIGNOFF PASS | route-11 (route-9's layout, its database and views rebuilt byte for byte, its GDS streamed again): SIGNOFF PASS in one complete run, 27 checks pass (DRC, LVS, routing, IR drop, power, equivalence, rtl, crossings, bench and gate-level runs, mutants, coverage, slack, clocks, electrical, sdc, constrained, exceptions among them), 7 not applicable; route-9 and route-10 alike; route-7: SIGNOFF OPEN on slack, clocks and electrical | route-11 lane sign-off (706f7c5) |
-| Lane timing at sign-off, SS / FF | no negative slack | setup +21.1 ps at SS; hold +4.8 ps at FF in f200 and f100 and +4.0 ps in shift, after 15 cells were swapped one flavour slower on the routed database (route-8: hold -1.4 ps at FF on one endpoint, -0.5 ps on scan_in[4] in shift) | route-9 sign-off |
-| Lane static IR drop | 1% of 3% | 0.35% on VDD (2.47 mV) | route-9 sign-off |
-| Lane slew | 320 ps | none over, worst 310.1 ps at SS (route-7: 3 pins over, worst 349.8 ps) | route-8 and route-9 sign-off |
-| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 26.0 ps, 48.0 ps (route-7: 46.0 ps and 77.8 ps, behind record slot 3's split leaves) | route-9 sign-off |
+| Scan chains | 8 a lane, at most 2,000 flops | 8, longest 1,990, restitched by clock leaf after the tree; the shift simulation, with the descriptors changing at random, passes 8 of 8 chains on route-13's lane netlist, and 68 of 68 on route-12's top with route-9's lanes | scan_shift.py on route-13's lane and route-12's top |
+| Four-state check | no control output unknown after reset | pass with 8 outputs on route-13's lane netlist, and with 101 outputs on route-12's top | four_state.py on route-13's lane and route-12's top |
+| Clock-switch check | 200 switches a lane | pass on route-13's lane netlist, 8 of 8 lanes (shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles) | clock_switch.py on route-13 |
+| Lane detailed route | no violations | 0 after 6 iterations (25,496 after the first), 7,631 s at 8 threads (3,732 s for the same result on another machine) | route-13 |
+| Lane sign-off, every check | SIGNOFF PASS | route-13: SIGNOFF PASS in one complete run, 26 checks pass (DRC, LVS, routing, IR drop, power, equivalence, rtl, crossings, bench and gate-level runs, mutants, coverage, slack, clocks, electrical, sdc, constrained, exceptions among them), 8 not applicable; route-9 to route-11 alike on the older RTL | route-13 lane sign-off (edb950a) |
+| Lane timing at sign-off, SS / FF | no negative slack | setup +31.9 ps at SS; hold +2.1 ps at FF in f200 and f100 and +0.3 ps in shift, with the repair stage holding 12 ps (the first route-13 build, at 5 ps: -0.6 ps at FF on tbl_rdata_b[80] and -2.0 ps on scan_in[3] in shift; route-9: +21.1, +4.8 and +4.0 ps) | route-13 sign-off |
+| Lane static IR drop | 1% of 3% | 0.384% on VDD (2.69 mV) (route-9: 0.35%) | route-13 sign-off |
+| Lane slew | 320 ps | none over, worst 302.0 ps at FF and 293.3 ps at SS (route-9: 310.1 ps) | route-13 sign-off |
+| Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 18.1 ps, 55.7 ps (route-9: 26.0 ps and 48.0 ps) | route-13 sign-off |
 | Top global route | no overflow | 376 in 295 gcells after the stage's two sessions, 208 of the first session's 352 west of the histogram macro at lane 3's table b (route-7: 473 in 373) | route-10 |
 | Top detailed route | no violations | 0 (14,963 after the first pass, 2,165 s at 8 threads), and 0 after each route of the repair stage (route-7: 16 shorts at lane 3's north-east corner) | route-10 |
 | Top sign-off, every check | SIGNOFF PASS | route-12: SIGNOFF OPEN, 28 checks pass, sdc open on its two 'tool:' rows; port skew at most 30.7 ps (SS), 22.4 ps (TT) and 21.0 ps (FF) against 44.4 (route-11: SIGNOFF FAIL, clocks on one port register, 53.7 ps at FF) | route-12 sign-off (c5b4141) |
@@ -80,14 +82,15 @@ estimates.
 The route-7 to route-12 figures come from [runs/route-7.rst](runs/route-7.rst),
 [runs/route-8.rst](runs/route-8.rst), [runs/route-9.rst](runs/route-9.rst),
 [runs/route-10.rst](runs/route-10.rst), [runs/route-11.rst](runs/route-11.rst) and
-[runs/route-12.rst](runs/route-12.rst); the earlier runs' figures
+[runs/route-12.rst](runs/route-12.rst) and route-13's from [runs/route-13.rst](runs/route-13.rst); the earlier runs' figures
 come from their records listed in [runs/runs.rst](runs/runs.rst). Route-7's lane is from the flow of commit
 505dd4d, its top from c8ace72 and 63525ec (the lane and scan clock trunks); route-8's lane is route-7's
 placement with the tree stage of e7a3410; route-9's lane is route-8's routed lane through the repair stage of
 1ab3c69, signed off with the configuration of 599d6f4; route-10's top is built from the sources of 40e46e7 on
 route-9's lane; route-11's top is route-10's detailed route through the repair stage of 706f7c5, which leaves
 route-9's lane as it was; route-12's top is route-11's through the clock stage of c5b4141; and the runs of
-route-10 to route-12 use the bench of ae58a5a.
+route-10 to route-12 use the bench of ae58a5a. Route-13's lane is built from the sources of 1ff3c80 (the RTL of
+6528052) and signed off with the configuration and bench of edb950a.
 
 ## Closed and open
 
@@ -101,7 +104,7 @@ sized for slew; run on both levels in route-11), a clock stage on the routed top
 leaves nearer their clock's mean, lane and scan clock trunks balanced lane by lane; route-12), fill, GDS and the hand-off views, and the project's own
 checks (scan shift, four-state, clock switch, flat timing, clock trees, utilization, SLVT share and IR split),
 each seen to fail on its kept bad case.
-Route-9's lane is signed off at its own level.
+Route-13's lane, on the current RTL, is signed off at its own level.
 
 Open, each with its figure in signoff/pending:
 
