@@ -118,6 +118,10 @@ reached global route::
 The setup miss is route-10's path, which the routed database's repair stage mended there by removing the hold
 buffers on it.
 
+The sdc check's two 'tool:' rows were tried again with signoff 1.6d, in an early run of the top's synthesis
+netlist on route-13's lane views, with the same result: the descriptor inputs are read as written at SS with
+0.48 to 0.84 ns in f200 and 0.49 to 1.07 ns in f100, and the lane-clock scan outputs with -0.34 to -0.45 ns.
+
 Not run or not finished
 -----------------------
 

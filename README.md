@@ -132,7 +132,8 @@ Open, each with its figure in signoff/pending:
   the ideal clock edge as the reference for the descriptor inputs and the lanes' lane-clock scan outputs. The
   SDC counts them from each lane's clock pin plus the lane's measured mean arrival, which the command's sdc check
   reads as written values outside the locked bounds (a 'tool:' row in signoff/pending, tried again on
-  route-12 with the same result); flat timing across the hierarchy stands in.
+  route-12 and, with signoff 1.6d, on route-13's lane views, with the same result); flat timing across the
+  hierarchy stands in.
 - The lane is 1.8 times the cell estimate after the tree and repair, and the top logic 2.8 times its estimate
   with hold repair at a 25 ps margin, which puts a buffer on nearly every scan hop there. The locked planned
   sizes (52,000 a lane and 28,000 at the top) are twice the requirement's estimates, and the locked LCLK_S
