@@ -6,8 +6,8 @@ a merge stage's readies after an idle cycle, the reference time of a scan op, an
 count under a lane reset (rows 27 to 29 of the design review). The flow is that of route-12 with two changes:
 the hand-off constraints are written for each mode and corner (7a11112), and the repair stage on the routed
 database holds hold to 12 ps instead of 5 (1ff3c80). The lane was built twice from the same inputs, on two
-machines. The second build gave the first's synthesis, outline, global-route and routing figures again. The top has
-not been laid out.
+machines. The second build gave the first's synthesis, outline, global-route and routing figures again. The top
+reached global route only.
 
 Causes
 ------
@@ -108,15 +108,25 @@ Top
 ---
 
 The top was started twice on the first machine and stopped both times, the first time because its lane had
-to be rebuilt with the wider repair margin and the second when the machine was shut down. The first attempt
-reached global route::
+to be rebuilt with the wider repair margin and the second when the machine was shut down. On the second
+machine it was started on route-13's signed-off lane and reached global route, where the session ended
+before detailed routing. The f200 session of global route (4,330 s, 4,289 s of it in repair)::
 
-    overflow 418 in 329 gcells after the stage's two sessions (route-10: 376 in 295)
-    CCLK setup at SS -31.4 ps, exp_tready to u_rec_merge.sent, through 3 hold buffers and 6 wire buffers
-    global-route repair 2,856 s
+    figure                          second machine       first attempt         route-10
+    overflow                        539 in 450 gcells    418 in 329 gcells     376 in 295 (both sessions)
+    CCLK setup at SS                -33.7 ps             -31.4 ps
+    LCLK_F setup at SS              +28.9 ps
+    CCLK setup at FF                +125.5 ps
 
-The setup miss is route-10's path, which the routed database's repair stage mended there by removing the hold
-buffers on it.
+Of the 450 overflowing gcells, 336 lie between x = 400 and 500 um and most of them between y = 120 and
+140 um, at lane 3's table macros and west of the histogram macro, where route-10's congestion was too. The
+top's cells grew by about 2,600 at synthesis with the merge stages' skid muxes, most of them in the record
+merge above the lanes.
+
+The setup miss is route-10's path: ``exp_tready``, with its 400 ps input delay, reaches
+``u_rec_merge.sent`` through three hold buffers and a chain of six wire buffers (about 190 ps), since the
+register stands far from the port. Route-11's repair stage on the routed database mended it there by taking
+the hold buffers off.
 
 The sdc check's two 'tool:' rows were tried again with signoff 1.6d, in an early run of the top's synthesis
 netlist on route-13's lane views, with the same result: the descriptor inputs are read as written at SS with
@@ -125,7 +135,9 @@ netlist on route-13's lane views, with the same result: the descriptor inputs ar
 Not run or not finished
 -----------------------
 
-- The top has not been laid out from the mended RTL, and has no sign-off, flat timing or hand-off views on it.
+- The top has not been routed from the mended RTL, and has no sign-off, flat timing or hand-off views on it.
+  Its global route overflows more than route-10's, which detailed routing cleared; whether this one routes
+  clean, and a cure for the hotspot at lane 3 and the histogram macro, are open.
 - The hand-off constraints of each mode at FF have not been timed with a delivered netlist and parasitics.
 - The lane's hold margin in shift at sign-off is 0.3 ps. The gap between the repair stage's timing and
   sign-off's grew from 7.5 ps on the first build to 8.1 ps here.

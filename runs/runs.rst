@@ -317,11 +317,12 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-13
      - sheriff_rtm
-     - the RTL of 6528052 on route-13's first lane build, stopped after global route
-     - global route: CCLK -31.4 (exp_tready to u_rec_merge.sent)
+     - the RTL of 6528052 on route-13's signed-off lane, stopped after global route (a first attempt on the
+       first lane build: CCLK -31.4, overflow 418 in 329 gcells)
+     - global route: CCLK -33.7 (exp_tready to u_rec_merge.sent), LCLK_F +28.9
+     - -34.5
      - n/a
-     - n/a
-     - 418 in 329 gcells
+     - 539 in 450 gcells (f200 session)
      - n/a
      - n/a
 

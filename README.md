@@ -108,9 +108,11 @@ Route-13's lane, on the current RTL, is signed off at its own level.
 
 Open, each with its figure in signoff/pending:
 
-- The top has not been laid out or signed off on the RTL of 6528052, and the hand-off constraints of each
-  mode at FF have not been timed with a delivered netlist and parasitics, so it is not yet shown that they
-  give the descriptor hold figure that flat timing gives.
+- The top has not been routed or signed off on the RTL of 6528052. Route-13's top reached global route, with
+  an overflow of 539 in 450 gcells, mostly at lane 3's table macros and the histogram macro, and CCLK -33.7 ps
+  at SS on exp_tready, the path that the repair stage on the routed database mended in route-11. The
+  hand-off constraints of each mode at FF have not been timed with a delivered netlist and parasitics, so it
+  is not yet shown that they give the descriptor hold figure that flat timing gives.
 - Route-12's top has no timing, slew, clock or DRC miss at sign-off, and its complete run ends SIGNOFF OPEN,
   open only on the sdc check's two 'tool:' rows below, so the top cannot reach SIGNOFF PASS while they stand.
 - Flat timing on route-12 meets setup in every mode and misses hold on the descriptor inputs by up to 26.7 ps
