@@ -120,8 +120,10 @@ before detailed routing. The f200 session of global route (4,330 s, 4,289 s of i
 
 Of the 450 overflowing gcells, 336 lie between x = 400 and 500 um and most of them between y = 120 and
 140 um, at lane 3's table macros and west of the histogram macro, where route-10's congestion was too. The
-top's cells grew by about 2,600 at synthesis with the merge stages' skid muxes, most of them in the record
-merge above the lanes.
+top's cells grew by about 2,600 at synthesis with the merge stages' skid muxes. The placement picture
+(``build/sheriff_rtm/place.png``, not committed) shows the top's cells massed more densely than in route-12's
+between lane 3's second table macro and the histogram macro. Which modules' cells fill that gap was not
+read.
 
 The setup miss is route-10's path: ``exp_tready``, with its 400 ps input delay, reaches
 ``u_rec_merge.sent`` through three hold buffers and a chain of six wire buffers (about 190 ps), since the
