@@ -26,13 +26,13 @@ against, and the captured lane-clock count under a lane reset. The hand-off cons
 each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. Route-13's lane,
 laid out from it with the repair stage's hold margin raised to 12 ps, ends SIGNOFF PASS in one complete run,
 and its project checks pass on its netlist; the lane rows give its figures where they name route-13. The top
-has not yet been laid out from this RTL, so every top layout figure below is route-12's, built from the RTL of
-92e9631 on route-9's lane.
+has reached only global route from this RTL (route-13), so every top layout figure below is route-12's, built
+from the RTL of 92e9631 on route-9's lane.
 
-Before that, route-9's lane was route-8's routed lane with its last hold misses taken by
-swapping fifteen cells one threshold-voltage flavour slower on the routed database: its complete sign-off run
-ends SIGNOFF PASS, again in route-10 and route-11, and the project's scan shift, four-state and clock-switch
-checks pass on its netlist. Route-12's top is route-10's routed top through a repair stage, which takes hold
+Before the mend, route-9's lane, route-8's routed lane with its last hold misses taken by swapping fifteen
+cells one threshold-voltage flavour slower on the routed database, ended SIGNOFF PASS in its complete
+sign-off run, again in route-10 and route-11, and passed the project's scan shift, four-state and
+clock-switch checks on its netlist. Route-12's top is route-10's routed top through a repair stage, which takes hold
 buffers off paths that miss setup and sizes drivers for slew (route-11), and then a clock stage, which moves
 one port register to a leaf nearer the mean and balances the lane and scan clock trunks lane by lane. Its
 complete sign-off run ends SIGNOFF OPEN: 28 checks pass, among them timing in every mode at every corner
@@ -44,7 +44,7 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity, CI of e668208 |
+| Lane throughput, every descriptor on one macro | at least 556 M/s | 562 M/s (`FIGURE desc_mps`) | bench capacity in signoff bench, edb950a |
 | Bench runs on the RTL | all pass | 12 of 12 runs at each level, with the cases of design review rows 27 to 29 (the bench check's 18 items at the lane and 19 at the top pass); the RTL-only check that a captured lane-clock count stands still, in the reset_sweep run (`make rtl-probes`) | signoff bench and rtl_probes.py, edb950a |
 | Coverage, lines / branches | 90% / 90% | top 99.4% / 98.4%, lane 100% / 99.5% | signoff coverage, edb950a |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | top 27 of 30 / 20 of 20; lane 30 of 30 (two more proved equivalent) / 19 of 20 (survivors listed below) | signoff mutants, edb950a |
