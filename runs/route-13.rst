@@ -58,10 +58,7 @@ endpoints::
 
 Sign-off times one corner a session, the stage both corners in one, and the gap was at least 6.1 ps in f200
 and 7.5 ps in shift. The stage now holds 12 ps, for its cell swaps and for the slew sizing that follows them.
-With it the stage swapped 304 cells in f200, 8 in shift and 7 in f100, and read hold at FF as +10.9 ps in
-f200 and +8.4 ps in shift.
-
-The stage on the second machine, in its own timing (hold at the worst of SS and FF)::
+With it, on both machines, in the stage's own timing (hold at the worst of SS and FF)::
 
     session   swaps   hold before    hold after    CCLK setup at SS after
     f200      304     +4.4 ps        +10.9 ps      +31.9 ps
@@ -131,8 +128,8 @@ register stands far from the port. Route-11's repair stage on the routed databas
 the hold buffers off.
 
 The sdc check's two 'tool:' rows were tried again with signoff 1.6d, in an early run of the top's synthesis
-netlist on route-13's lane views, with the same result: the descriptor inputs are read as written at SS with
-0.48 to 0.84 ns in f200 and 0.49 to 1.07 ns in f100, and the lane-clock scan outputs with -0.34 to -0.45 ns.
+netlist on route-13's lane views, with the same result: at SS the descriptor inputs read a written minimum of 0.48 ns against at most 0.04,
+and the lane-clock scan outputs a written maximum of -0.34 ns against at least 0.1.
 
 Not run or not finished
 -----------------------

@@ -30,17 +30,16 @@ has reached only global route from this RTL (route-13), so every top layout figu
 from the RTL of 92e9631 on route-9's lane.
 
 Before the mend, route-9's lane, route-8's routed lane with its last hold misses taken by swapping fifteen
-cells one threshold-voltage flavour slower on the routed database, ended SIGNOFF PASS in its complete
-sign-off run, again in route-10 and route-11, and passed the project's scan shift, four-state and
-clock-switch checks on its netlist. Route-12's top is route-10's routed top through a repair stage, which takes hold
-buffers off paths that miss setup and sizes drivers for slew (route-11), and then a clock stage, which moves
-one port register to a leaf nearer the mean and balances the lane and scan clock trunks lane by lane. Its
-complete sign-off run ends SIGNOFF OPEN: 28 checks pass, among them timing in every mode at every corner
-(setup +46.1 ps at SS, hold +1.0 ps at FF), slew, clocks, DRC, LVS, routing, IR drop, equivalence, the
-bench, gate-level runs, mutants and coverage, and only the sdc check stays open, on its two rows where the
-command cannot see the registers inside the lanes' views. Flat timing across the hierarchy still misses hold,
-and the clock trees miss their targets. Figures that rest on the macros' typical-only views, at the top, are
-estimates.
+cells one threshold-voltage flavour slower on the routed database, ended SIGNOFF PASS in its complete sign-off
+run, again in route-10 and route-11, and passed the project's scan shift, four-state and clock-switch checks
+on its netlist. Route-12's top is route-10's routed top through a repair stage, which takes hold buffers off
+paths that miss setup and sizes drivers for slew (route-11), and then a clock stage, which moves one port
+register to a leaf nearer the mean and balances the lane and scan clock trunks lane by lane. Its complete
+sign-off run ends SIGNOFF OPEN: 28 checks pass, among them timing in every mode at every corner (setup +46.1
+ps at SS, hold +1.0 ps at FF), slew, clocks, DRC, LVS, routing, IR drop, equivalence, the bench, gate-level
+runs, mutants and coverage, and only the sdc check stays open, on its two rows where the command cannot see
+the registers inside the lanes' views. Flat timing across the hierarchy still misses hold, and the clock trees
+miss their targets. Figures that rest on the macros' typical-only views, at the top, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -82,15 +81,15 @@ estimates.
 The route-7 to route-12 figures come from [runs/route-7.rst](runs/route-7.rst),
 [runs/route-8.rst](runs/route-8.rst), [runs/route-9.rst](runs/route-9.rst),
 [runs/route-10.rst](runs/route-10.rst), [runs/route-11.rst](runs/route-11.rst) and
-[runs/route-12.rst](runs/route-12.rst) and route-13's from [runs/route-13.rst](runs/route-13.rst); the earlier runs' figures
-come from their records listed in [runs/runs.rst](runs/runs.rst). Route-7's lane is from the flow of commit
-505dd4d, its top from c8ace72 and 63525ec (the lane and scan clock trunks); route-8's lane is route-7's
-placement with the tree stage of e7a3410; route-9's lane is route-8's routed lane through the repair stage of
-1ab3c69, signed off with the configuration of 599d6f4; route-10's top is built from the sources of 40e46e7 on
-route-9's lane; route-11's top is route-10's detailed route through the repair stage of 706f7c5, which leaves
-route-9's lane as it was; route-12's top is route-11's through the clock stage of c5b4141; and the runs of
-route-10 to route-12 use the bench of ae58a5a. Route-13's lane is built from the sources of 1ff3c80 (the RTL of
-6528052) and signed off with the configuration and bench of edb950a.
+[runs/route-12.rst](runs/route-12.rst), route-13's from [runs/route-13.rst](runs/route-13.rst), and the
+earlier runs' figures come from their records listed in [runs/runs.rst](runs/runs.rst). Route-7's lane is from
+the flow of commit 505dd4d, its top from c8ace72 and 63525ec (the lane and scan clock trunks); route-8's lane
+is route-7's placement with the tree stage of e7a3410; route-9's lane is route-8's routed lane through the
+repair stage of 1ab3c69, signed off with the configuration of 599d6f4; route-10's top is built from the
+sources of 40e46e7 on route-9's lane; route-11's top is route-10's detailed route through the repair stage of
+706f7c5, which leaves route-9's lane as it was; route-12's top is route-11's through the clock stage of
+c5b4141; and the runs of route-10 to route-12 use the bench of ae58a5a. Route-13's lane is built from the
+sources of 1ff3c80 (the RTL of 6528052) and signed off with the configuration and bench of edb950a.
 
 ## Closed and open
 
