@@ -48,9 +48,10 @@ clock_repair = FLOW_LEVEL=$(1) FLOW_MODE=f200 FLOW_FROM=4_1_cts FLOW_TO=4_2_f200
 	  $(call stage,flow/common/clock_repair.tcl,$(2)/4_cts.log)
 
 # global route with repair in f200, then hold in shift once more against the routed estimate, in a session
-# of its own; the first session's database is kept beside the result
+# of its own; the first session's database is kept beside the result under its own name, so that the target
+# exists only once the second session has written it
 global_route = FLOW_LEVEL=$(1) $(call stage,flow/common/global_route.tcl,$(2)/5_1_global_route.log) && \
-	cp $(2)/5_1_global_route.odb $(2)/5_1_global_route_f200.odb && \
+	mv $(2)/5_1_global_route.odb $(2)/5_1_global_route_f200.odb && \
 	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_FROM=5_1_global_route_f200 FLOW_TO=5_1_global_route \
 	  $(call stage,flow/common/global_route.tcl,$(2)/5_1_route_hold.log)
 
