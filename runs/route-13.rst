@@ -7,7 +7,8 @@ count under a lane reset (rows 27 to 29 of the design review). The flow is that 
 the hand-off constraints are written for each mode and corner (7a11112), and the repair stage on the routed
 database holds hold to 12 ps instead of 5 (1ff3c80). The lane was built twice from the same inputs, on two
 machines. The second build gave the first's synthesis, outline, global-route and routing figures again. The top
-reached global route only.
+was routed clean and taken through the repair stage; its clock stage broke hold and was started again with
+a new rule.
 
 Causes
 ------
@@ -106,8 +107,8 @@ Top
 
 The top was started twice on the first machine and stopped both times, the first time because its lane had
 to be rebuilt with the wider repair margin and the second when the machine was shut down. On the second
-machine it was started on route-13's signed-off lane and reached global route, where the session ended
-before detailed routing. The f200 session of global route (4,330 s, 4,289 s of it in repair)::
+machine it was built on route-13's signed-off lane. The f200 session of global route took 4,330 s, 4,289 s
+of it in repair::
 
     figure                          second machine       first attempt         route-10
     overflow                        539 in 450 gcells    418 in 329 gcells     376 in 295 (both sessions)
@@ -117,26 +118,82 @@ before detailed routing. The f200 session of global route (4,330 s, 4,289 s of i
 
 Of the 450 overflowing gcells, 336 lie between x = 400 and 500 um and most of them between y = 120 and
 140 um, at lane 3's table macros and west of the histogram macro, where route-10's congestion was too. The
-top's cells grew by about 2,600 at synthesis with the merge stages' skid muxes. The placement picture
-(``build/sheriff_rtm/place.png``, not committed) shows the top's cells massed more densely than in route-12's
-between lane 3's second table macro and the histogram macro. Which modules' cells fill that gap was not
-read.
+top's cells grew by about 2,600 at synthesis with the merge stages' skid muxes. In the placed top, 1,911
+cells stand between x = 400 and 500 um and y = 110 and 150 um: 343 registers of merge stage 3, 821 gates of
+the flat synthesis, whose names give no module, 320 placement buffers, 72 other repair buffers, 119 taps and
+53 cells of the histogram.
 
-The setup miss is route-10's path: ``exp_tready``, with its 400 ps input delay, reaches
-``u_rec_merge.sent`` through three hold buffers and a chain of six wire buffers (about 190 ps), since the
-register stands far from the port. Route-11's repair stage on the routed database mended it there by taking
-the hold buffers off.
+The build was stopped once during the shift hold session of global route. Make then found the f200
+session's database under the target's name and went on to detailed routing without the second session. That
+route was stopped, the session was run by hand, and the Makefile now moves the first session's database to
+its own name (1ce1210). The shift hold session (2,789 s) left an overflow of 550 in 421 gcells::
+
+    scene       before              after
+    shift SS    -43.5 ps (50)       +17.8 ps (0)
+    shift FF    -92.2 ps (83)       -60.2 ps (399), u_hist.rdata_q[44] to u_hist.macro_wdata[44]
+
+The worst path at FF is launched from the histogram's read-data clock gate and captured on lane 3's tap,
+whose tree reaches the register 201 ps later, 165 ps of it on one clock buffer's wire.
+
+Detailed routing at 8 threads went from 20,431 violations after its first iteration and 4,078 after its
+second to one metal spacing on M3, which stayed through the last of about 50 iterations (4,469 s). The
+routing repair session routed the nets of that violation and their neighbours again, 263 nets, and ended
+with 0 violations (2,058 s).
+
+The repair stage on the routed database, both corners in each session::
+
+    session   before                                after                               edits                         time
+    f200      CCLK -74.7 ps at SS (240 endpoints),  CCLK -43.8 ps at SS (2), hold       4 hold buffers removed,       3,068 s
+              hold -49.5 ps at FF (400)             +2.4 ps at FF                       1,019 cells swapped, 5 sized,
+                                                                                        3,094 nets routed again
+    shift     hold +2.4 ps at FF                    hold +12.1 ps at FF                 73 swapped, 2 sized,          2,033 s
+                                                                                        10 nets routed again
+    f100      CCLK -24.3 ps at SS (1)               as before                           2 nets routed again           2,057 s
+
+Every session ended with 0 router violations. The f200 session's setup miss at its start is route-10's
+path: ``exp_tready``, with its 400 ps input delay, reaches ``u_rec_merge.sent`` through four hold buffers and
+a chain of six wire buffers, and the stage took the hold buffers off. After the f200 session two paths
+missed setup at SS:
+
+- ``g_lane[0].u_lane/scan_out[1]`` to the port ``scan_out[1]`` in f200 (-43.8 ps). The net runs along the
+  row channel from lane 0 to x = 427 um and then to the output buffer at the south edge in the clock channel
+  (x = 526 um), a stretch that took 235 ps behind one BUFx16f. The shift session sized that buffer up to a
+  BUFx24 for slew, and the path no longer stands among the misses in the next session's timing.
+- ``u_rec_merge.u_export.own_ready`` to the clock gate of merge stage 3's output register, in f100 and f200
+  (-24.3 ps). The ready drives six loads, and two hold buffers and two placement buffers stand between it
+  and the gate's enable, which has 95 ps of setup. The stage removes hold buffers only where hold stays met
+  without them, and it left these two.
+
+One pin stays over the stage's slew limit (``wire21252``, a BUFx24 that no larger size helps).
+
+The clock stage's f200 session (2,393 s) then moved 244 registers on port paths, most of them the export
+stage's output registers, which sat 36 to 40 ps from the CCLK mean, onto leaves of lane 4's tap that its
+estimate put 31 to 35 ps from it. It balanced the lane clock pins as before (LCLK_F within 30.3 ps at SS
+and 8.1 ps at FF after routing). Hold broke::
+
+    scene       before the stage    after the edits (estimate)    after routing
+    f200 SS     +34.1 ps            -79.3 ps (56)                 -115.5 ps (105)
+    f200 FF     +12.1 ps            -106.5 ps (147)               -133.0 ps (157)
+    CCLK setup at SS                                              -25.8 ps (1)
+
+The stage judged each register by its distance from the mean alone, so a register early by 37 ps could go
+to a leaf late by 34 ps, and its clock moved by about 70 ps against the registers around it. The session was
+stopped during the shift session. The stage now keeps a move only where hold and setup through the
+register's data pins still have 12 ps and 10 ps, and otherwise puts the register back on its leaf. The clock
+stage was started again from the repair stage's database with that rule.
 
 The sdc check's two 'tool:' rows were tried again with signoff 1.6d, in an early run of the top's synthesis
-netlist on route-13's lane views, with the same result: at SS the descriptor inputs read a written minimum of 0.48 ns against at most 0.04,
-and the lane-clock scan outputs a written maximum of -0.34 ns against at least 0.1.
+netlist on route-13's lane views, with the same result: at SS the descriptor inputs read a written minimum of
+0.48 ns against at most 0.04, and the lane-clock scan outputs a written maximum of -0.34 ns against at least
+0.1.
 
 Not run or not finished
 -----------------------
 
-- The top has not been routed from the mended RTL, and has no sign-off, flat timing or hand-off views on it.
-  Its global route overflows more than route-10's, which detailed routing cleared; whether this one routes
-  clean, and a cure for the hotspot at lane 3 and the histogram macro, are open.
+- The top's clock stage with the new rule had not ended when this record was written, so the top has no
+  final database, sign-off, flat timing or hand-off views on the mended RTL.
+- After the repair stage, ``u_rec_merge.u_export.own_ready`` misses setup at SS by 24.3 ps at a clock gate's
+  enable in f100 and f200. Nothing in the flow mends it yet.
 - The hand-off constraints of each mode at FF have not been timed with a delivered netlist and parasitics.
 - The lane's hold margin in shift at sign-off is 0.3 ps. The gap between the repair stage's timing and
   sign-off's grew from 7.5 ps on the first build to 8.1 ps here.

@@ -317,13 +317,15 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-13
      - sheriff_rtm
-     - the RTL of 6528052 on route-13's signed-off lane, stopped after global route (a first attempt on the
-       first lane build: CCLK -31.4, overflow 418 in 329 gcells)
-     - global route: CCLK -33.7 (exp_tready to u_rec_merge.sent), LCLK_F +28.9
-     - -34.5
-     - n/a
-     - 539 in 450 gcells (f200 session)
-     - n/a
+     - the RTL of 6528052 on route-13's signed-off lane: detailed route and repair stage; the clock stage's
+       f200 session broke hold (-133.0 at FF on 157 endpoints) and was stopped (a first attempt on the
+       first lane build: CCLK -31.4 at global route, overflow 418 in 329 gcells)
+     - repair stage: CCLK -24.3 (own_ready to a merge stage's clock gate); global route: CCLK -33.7
+       (exp_tready to u_rec_merge.sent), LCLK_F +28.9
+     - -24.3 (repair stage)
+     - +12.1 at FF after the repair stage; -133.0 after the clock stage's f200 session
+     - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session
+     - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
      - n/a
 
 Records
@@ -366,7 +368,7 @@ Records
 - :doc:`route-12` a clock stage on route-11's routed top that moves one port register to another leaf and
   balances the lane and scan clock trunks lane by lane, its complete sign-off run, and flat timing after it.
 - :doc:`route-13` the mended RTL (merge stages' readies, scan-op reference time, captured lane-clock count),
-  the lane rebuilt and signed off with a wider hold margin in the repair stage, and the top's first global
-  route.
+  the lane rebuilt and signed off with a wider hold margin in the repair stage, and the top routed and
+  repaired, with a clock stage that broke hold.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

@@ -37,6 +37,21 @@ proc tree_source {net} {
   }
 }
 
+proc worst_setup_through {pins} {
+  set worst 1.0
+  foreach item $pins {
+    set pin [sta::find_pin [join $item /]]
+    if {$pin eq "NULL"} {
+      error "flow: no pin [join $item /] in the timing graph"
+    }
+    set path [lindex [find_timing_paths -path_delay max -through $pin] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+  }
+  return $worst
+}
+
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -162,8 +177,27 @@ if {$mode eq "f200"} {
       puts $report [format "%s %.1f ps from the mean, no nearer leaf within reach" $pin $before]
       continue
     }
+    # A leaf on the other side of the mean can shift the register's clock by twice its offset, which
+    # route-13 showed as hold misses of up to 133 ps on 157 endpoints. A move stands only where hold and
+    # setup through the register keep 12 ps and 10 ps, and otherwise goes back.
+    set data_pins {}
+    foreach other [$inst getITerms] {
+      if {[$other isClocked] || [[$other getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$other getNet] ne "NULL"} {
+        lappend data_pins [list [$inst getName] [[$other getMTerm] getName]]
+      }
+    }
     $iterm disconnect
     $iterm connect $best
+    if {[worst_hold_through $data_pins] < 12e-12 || [worst_setup_through $data_pins] < 10e-12} {
+      $iterm disconnect
+      $iterm connect $net
+      puts $report [format "%s %.1f ps from the mean, left on its leaf: %s would break hold or setup" \
+                      $pin $before [$best getName]]
+      continue
+    }
     incr moved
     puts $report [format "%s %.1f ps from the mean (%.1f at SS, %.1f at FF), %s -> %s (%.1f ps from the mean)" \
                     $pin $before {*}$times [$net getName] [$best getName] $best_offset]

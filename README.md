@@ -25,9 +25,10 @@ of the design review): a merge stage's readies after an idle cycle, the referenc
 against, and the captured lane-clock count under a lane reset. The hand-off constraints are now written for
 each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. Route-13's lane,
 laid out from it with the repair stage's hold margin raised to 12 ps, ends SIGNOFF PASS in one complete run,
-and its project checks pass on its netlist; the lane rows give its figures where they name route-13. The top
-has reached only global route from this RTL (route-13), so every top layout figure below is route-12's, built
-from the RTL of 92e9631 on route-9's lane.
+and its project checks pass on its netlist; the lane rows give its figures where they name route-13. Route-13's
+top on this RTL is routed clean and through the repair stage, but its clock stage broke hold and is being run
+again with a new rule, so it has no final database or sign-off yet, and every other top layout figure below is
+route-12's, built from the RTL of 92e9631 on route-9's lane.
 
 Before the mend, route-9's lane, route-8's routed lane with its last hold misses taken by swapping fifteen
 cells one threshold-voltage flavour slower on the routed database, ended SIGNOFF PASS in its complete sign-off
@@ -66,6 +67,9 @@ miss their targets. Figures that rest on the macros' typical-only views, at the 
 | Lane static IR drop | 1% of 3% | 0.384% on VDD (2.69 mV) (route-9: 0.35%) | route-13 sign-off |
 | Lane slew | 320 ps | none over, worst 302.0 ps at FF and 293.3 ps at SS (route-9: 310.1 ps) | route-13 sign-off |
 | Lane CCLK port-register skew, clock-pin slew at TT | 44.4 ps, 60 ps | 18.1 ps, 55.7 ps (route-9: 26.0 ps and 48.0 ps) | route-13 sign-off |
+| Top global route, current RTL | no overflow | 539 in 450 gcells after the f200 session, 550 in 421 after the shift hold session, 336 of the first at x = 400 to 500 um where merge stage 3's registers and the flat synthesis's gates crowd lane 3's table macros and the histogram macro | route-13 |
+| Top detailed route, current RTL | no violations | 0 after the routing repair session (1 left after about 50 iterations, 20,431 after the first, 4,469 s at 8 threads); 0 after each session of the repair stage | route-13 |
+| Top repair stage on the routed database, current RTL | no negative slack | CCLK setup at SS from -74.7 ps to -24.3 ps (own_ready into a merge stage's clock gate), with four hold buffers on exp_tready removed; hold at FF from -49.5 ps to +12.1 ps after 1,092 cell swaps; one pin over the stage's slew limit | route-13 |
 | Top global route | no overflow | 376 in 295 gcells after the stage's two sessions, 208 of the first session's 352 west of the histogram macro at lane 3's table b (route-7: 473 in 373) | route-10 |
 | Top detailed route | no violations | 0 (14,963 after the first pass, 2,165 s at 8 threads), and 0 after each route of the repair stage (route-7: 16 shorts at lane 3's north-east corner) | route-10 |
 | Top sign-off, every check | SIGNOFF PASS | route-12: SIGNOFF OPEN, 28 checks pass, sdc open on its two 'tool:' rows; port skew at most 30.7 ps (SS), 22.4 ps (TT) and 21.0 ps (FF) against 44.4 (route-11: SIGNOFF FAIL, clocks on one port register, 53.7 ps at FF) | route-12 sign-off (c5b4141) |
@@ -107,11 +111,15 @@ Route-13's lane, on the current RTL, is signed off at its own level.
 
 Open, each with its figure in signoff/pending:
 
-- The top has not been routed or signed off on the RTL of 6528052. Route-13's top reached global route, with
-  an overflow of 539 in 450 gcells, mostly at lane 3's table macros and the histogram macro, and CCLK -33.7 ps
-  at SS on exp_tready, the path that the repair stage on the routed database mended in route-11. The
-  hand-off constraints of each mode at FF have not been timed with a delivered netlist and parasitics, so it
-  is not yet shown that they give the descriptor hold figure that flat timing gives.
+- The top has no final database or sign-off on the RTL of 6528052. Route-13's top overflowed 550 in 421
+  gcells at global route, mostly at lane 3's table macros and the histogram macro, and routed clean. After
+  the repair stage on the routed database, one path misses setup at SS by 24.3 ps (the export stage's
+  own_ready into a merge stage's clock gate) and hold is met with 12.1 ps at FF. The clock stage's f200
+  session then moved 244 port registers to leaves on the other side of the clock's mean and broke hold by up
+  to 133.0 ps at FF, so it now keeps a move only where hold and setup through the register still hold, and
+  is being run again. The hand-off constraints of each mode at FF have not been timed with a delivered
+  netlist and parasitics, so it is not yet shown that they give the descriptor hold figure that flat timing
+  gives.
 - Route-12's top has no timing, slew, clock or DRC miss at sign-off, and its complete run ends SIGNOFF OPEN,
   open only on the sdc check's two 'tool:' rows below, so the top cannot reach SIGNOFF PASS while they stand.
 - Flat timing on route-12 meets setup in every mode and misses hold on the descriptor inputs by up to 26.7 ps
