@@ -180,7 +180,27 @@ The stage judged each register by its distance from the mean alone, so a registe
 to a leaf late by 34 ps, and its clock moved by about 70 ps against the registers around it. The session was
 stopped during the shift session. The stage now keeps a move only where hold and setup through the
 register's data pins still have 12 ps and 10 ps, and otherwise puts the register back on its leaf. The clock
-stage was started again from the repair stage's database with that rule.
+stage was started again from the repair stage's database with that rule (182b560). Its f200 session (2,598 s)
+moved 2 registers, the register port's core reset synchronizer, and left the other 242 on their leaves. It
+added 5 delay buffers on LCLK_F lane pins and 3 on LCLK_S pins, and routed 15 nets again with 0 violations.
+Lane pins after routing, each against the latest lane, in the stage's own timing::
+
+    clock     spread at SS    spread at FF    delay buffers
+    LCLK_F    30.3 ps         8.1 ps          lanes 4 and 5 two each, lane 6 one
+    LCLK_S    40.4 ps         13.6 ps         lane 4 one, lane 5 two
+
+    scene       before the stage    after routing
+    f200 SS     hold +34.1 ps       hold +34.1 ps, CCLK setup -24.3 ps (own_ready), LCLK_F +11.4 ps
+    f200 FF     hold +12.1 ps       hold +11.9 ps
+
+As in route-12, each delay buffer added more than the reckoned 19.9 ps at SS once routed, so the buffered
+lanes end later than the unbuffered ones there, while at FF, where hold is judged, the lane pins lie close.
+
+The shift session (2,488 s) put 4 delay buffers on the sclk pins of lanes 2, 4, 5 and 7 and routed 8 nets
+again with 0 violations. After routing, each lane's sclk pin sees SCLK -8.0 to +10.7 ps from its cclk pin at
+SS and -11.9 to +1.4 ps at FF (route-12: -23.1 to +11.1 and +5.0 to +32.4 ps). Hold in shift is +34.1 ps at
+SS and +11.6 ps at FF, and one pin stays over the stage's slew limit. Final and GDS followed (101 s for the
+final stage); the routed top's picture in ``runs/sheriff_rtm_final.png`` is route-13's.
 
 The sdc check's two 'tool:' rows were tried again with signoff 1.6d, in an early run of the top's synthesis
 netlist on route-13's lane views, with the same result: at SS the descriptor inputs read a written minimum of
@@ -190,8 +210,8 @@ netlist on route-13's lane views, with the same result: at SS the descriptor inp
 Not run or not finished
 -----------------------
 
-- The top's clock stage with the new rule had not ended when this record was written, so the top has no
-  final database, sign-off, flat timing or hand-off views on the mended RTL.
+- The top has a final database and GDS on the mended RTL, but no sign-off run. Flat timing and the hand-off
+  views were started on it as this record was written.
 - After the repair stage, ``u_rec_merge.u_export.own_ready`` misses setup at SS by 24.3 ps at a clock gate's
   enable in f100 and f200. Nothing in the flow mends it yet.
 - The hand-off constraints of each mode at FF have not been timed with a delivered netlist and parasitics.

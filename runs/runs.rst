@@ -317,13 +317,14 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-13
      - sheriff_rtm
-     - the RTL of 6528052 on route-13's signed-off lane: detailed route and repair stage; the clock stage's
-       f200 session broke hold (-133.0 at FF on 157 endpoints) and was stopped (a first attempt on the
-       first lane build: CCLK -31.4 at global route, overflow 418 in 329 gcells)
-     - repair stage: CCLK -24.3 (own_ready to a merge stage's clock gate); global route: CCLK -33.7
+     - the RTL of 6528052 on route-13's signed-off lane: detailed route, repair stage, clock stage, final
+       and GDS; no sign-off. The clock stage's first f200 session broke hold (-133.0 at FF on 157 endpoints)
+       and ran again with the rule of 182b560 (a first attempt on the first lane build: CCLK -31.4 at global
+       route, overflow 418 in 329 gcells)
+     - clock stage: CCLK -24.3 (own_ready to a merge stage's clock gate), LCLK_F +11.4; global route: CCLK -33.7
        (exp_tready to u_rec_merge.sent), LCLK_F +28.9
-     - -24.3 (repair stage)
-     - +12.1 at FF after the repair stage; -133.0 after the clock stage's f200 session
+     - -24.3 (clock stage)
+     - +11.9 at FF in f200 and +11.6 in shift after the clock stage (first f200 session: -133.0)
      - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session
      - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
      - n/a

@@ -26,9 +26,9 @@ against, and the captured lane-clock count under a lane reset. The hand-off cons
 each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. Route-13's lane,
 laid out from it with the repair stage's hold margin raised to 12 ps, ends SIGNOFF PASS in one complete run,
 and its project checks pass on its netlist; the lane rows give its figures where they name route-13. Route-13's
-top on this RTL is routed clean and through the repair stage, but its clock stage broke hold and is being run
-again with a new rule, so it has no final database or sign-off yet, and every other top layout figure below is
-route-12's, built from the RTL of 92e9631 on route-9's lane.
+top on this RTL is routed clean and taken through the repair and clock stages to GDS, with one setup miss
+of 24.3 ps at SS in the stage's own timing, but it has no sign-off run yet, so every top sign-off figure
+below is route-12's, built from the RTL of 92e9631 on route-9's lane.
 
 Before the mend, route-9's lane, route-8's routed lane with its last hold misses taken by swapping fifteen
 cells one threshold-voltage flavour slower on the routed database, ended SIGNOFF PASS in its complete sign-off
@@ -70,6 +70,7 @@ miss their targets. Figures that rest on the macros' typical-only views, at the 
 | Top global route, current RTL | no overflow | 539 in 450 gcells after the f200 session, 550 in 421 after the shift hold session, 336 of the first at x = 400 to 500 um where merge stage 3's registers and the flat synthesis's gates crowd lane 3's table macros and the histogram macro | route-13 |
 | Top detailed route, current RTL | no violations | 0 after the routing repair session (1 left after about 50 iterations, 20,431 after the first, 4,469 s at 8 threads); 0 after each session of the repair stage | route-13 |
 | Top repair stage on the routed database, current RTL | no negative slack | CCLK setup at SS from -74.7 ps to -24.3 ps (own_ready into a merge stage's clock gate), with four hold buffers on exp_tready removed; hold at FF from -49.5 ps to +12.1 ps after 1,092 cell swaps; one pin over the stage's slew limit | route-13 |
+| Top clock stage, current RTL | port skew 44.4 ps; lane clocks matched at every lane | 2 port registers moved (the first session moved 244 and broke hold by 133.0 ps); lane pins within 30.3 ps (LCLK_F) and 40.4 ps (LCLK_S) at SS and 8.1 and 13.6 ps at FF; sclk pins -11.9 to +1.4 ps from the cclk pins at FF; hold +11.9 ps (f200) and +11.6 ps (shift) at FF, CCLK setup -24.3 ps at SS, in the stage's own timing; 0 router violations | route-13 (182b560) |
 | Top global route | no overflow | 376 in 295 gcells after the stage's two sessions, 208 of the first session's 352 west of the histogram macro at lane 3's table b (route-7: 473 in 373) | route-10 |
 | Top detailed route | no violations | 0 (14,963 after the first pass, 2,165 s at 8 threads), and 0 after each route of the repair stage (route-7: 16 shorts at lane 3's north-east corner) | route-10 |
 | Top sign-off, every check | SIGNOFF PASS | route-12: SIGNOFF OPEN, 28 checks pass, sdc open on its two 'tool:' rows; port skew at most 30.7 ps (SS), 22.4 ps (TT) and 21.0 ps (FF) against 44.4 (route-11: SIGNOFF FAIL, clocks on one port register, 53.7 ps at FF) | route-12 sign-off (c5b4141) |
@@ -116,8 +117,9 @@ Open, each with its figure in signoff/pending:
   the repair stage on the routed database, one path misses setup at SS by 24.3 ps (the export stage's
   own_ready into a merge stage's clock gate) and hold is met with 12.1 ps at FF. The clock stage's f200
   session then moved 244 port registers to leaves on the other side of the clock's mean and broke hold by up
-  to 133.0 ps at FF, so it now keeps a move only where hold and setup through the register still hold, and
-  is being run again. The hand-off constraints of each mode at FF have not been timed with a delivered
+  to 133.0 ps at FF, so it now keeps a move only where hold and setup through the register still hold. Run
+  again so, it moved 2 registers, left hold at +11.9 ps (f200) and +11.6 ps (shift) at FF and the same setup
+  miss, and the top reached GDS. The hand-off constraints of each mode at FF have not been timed with a delivered
   netlist and parasitics, so it is not yet shown that they give the descriptor hold figure that flat timing
   gives.
 - Route-12's top has no timing, slew, clock or DRC miss at sign-off, and its complete run ends SIGNOFF OPEN,
