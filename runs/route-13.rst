@@ -210,10 +210,16 @@ netlist on route-13's lane views, with the same result: at SS the descriptor inp
 Not run or not finished
 -----------------------
 
-- The top has a final database and GDS on the mended RTL, but no sign-off run. Flat timing and the hand-off
-  views were started on it as this record was written.
+- The top has a final database and GDS on the mended RTL, but no sign-off run. Flat timing on it
+  (``flat_timing.py`` on the final netlists and SPEF of both levels) had not ended when this record was
+  written.
+- ``make handoff`` wrote the views and the nine constraint files. ``flat_timing.py`` with the delivered
+  ``sheriff_rtm_f200_fast.sdc`` at FF stopped at once: the file counts the descriptor budgets from
+  ``g_lane[0].u_lane/lclk_f`` and the other lanes' clock pins, which are leaf pins where the lane is read as
+  its timing view, as at the chip, but hierarchical pins in a flat session, from which OpenSTA cannot time.
+  The delivered constraints at FF therefore still have to be timed with the lane's views, and their
+  descriptor hold compared with flat timing's.
 - After the repair stage, ``u_rec_merge.u_export.own_ready`` misses setup at SS by 24.3 ps at a clock gate's
   enable in f100 and f200. Nothing in the flow mends it yet.
-- The hand-off constraints of each mode at FF have not been timed with a delivered netlist and parasitics.
 - The lane's hold margin in shift at sign-off is 0.3 ps. The gap between the repair stage's timing and
   sign-off's grew from 7.5 ps on the first build to 8.1 ps here.

@@ -119,9 +119,10 @@ Open, each with its figure in signoff/pending:
   session then moved 244 port registers to leaves on the other side of the clock's mean and broke hold by up
   to 133.0 ps at FF, so it now keeps a move only where hold and setup through the register still hold. Run
   again so, it moved 2 registers, left hold at +11.9 ps (f200) and +11.6 ps (shift) at FF and the same setup
-  miss, and the top reached GDS. The hand-off constraints of each mode at FF have not been timed with a delivered
-  netlist and parasitics, so it is not yet shown that they give the descriptor hold figure that flat timing
-  gives.
+  miss, and the top reached GDS. The hand-off views and constraints were written for it, but the constraints of each mode at FF have
+  not been timed: a flat session cannot use them, since they count the descriptor budgets from the lanes'
+  clock pins, which are leaf pins only where the lane is read as its timing view. So it is not yet shown
+  that they give the descriptor hold figure that flat timing gives.
 - Route-12's top has no timing, slew, clock or DRC miss at sign-off, and its complete run ends SIGNOFF OPEN,
   open only on the sdc check's two 'tool:' rows below, so the top cannot reach SIGNOFF PASS while they stand.
 - Flat timing on route-12 meets setup in every mode and misses hold on the descriptor inputs by up to 26.7 ps
