@@ -211,8 +211,13 @@ Not run or not finished
 -----------------------
 
 - The top has a final database and GDS on the mended RTL, but no sign-off run. Flat timing on it
-  (``flat_timing.py`` on the final netlists and SPEF of both levels) had not ended when this record was
-  written.
+  (``flat_timing.py`` on the final netlists and SPEF of both levels, 53 minutes at 3 sessions side by side)
+  gave the following, whose paths were not read before the record was written::
+
+      f200   setup -24.3 ps at SS; hold -25.2 ps at SS, -23.4 ps at FF
+      f100   setup -24.3 ps at SS; hold -38.5 ps at SS, -25.4 ps at FF
+      shift  hold -40.4 ps at SS, -38.8 ps at FF
+      (route-12: hold -26.7 ps at FF in f200, -29.1 ps in f100, -79.3 ps in shift)
 - ``make handoff`` wrote the views and the nine constraint files. ``flat_timing.py`` with the delivered
   ``sheriff_rtm_f200_fast.sdc`` at FF stopped at once: the file counts the descriptor budgets from
   ``g_lane[0].u_lane/lclk_f`` and the other lanes' clock pins, which are leaf pins where the lane is read as
