@@ -304,13 +304,18 @@ proc remove_hold_buffers {setup_margin hold_margin} {
 }
 
 proc worst_hold_through {loads} {
+  return [worst_slack_through min $loads]
+}
+
+# worst slack of the paths through each pin, delay min for hold and max for setup
+proc worst_slack_through {delay loads} {
   set worst 1.0
   foreach load $loads {
     set pin [sta::find_pin [join $load /]]
     if {$pin eq "NULL"} {
       error "flow: no pin [join $load /] in the timing graph"
     }
-    set path [lindex [find_timing_paths -path_delay min -through $pin] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -through $pin] 0]
     if {$path ne ""} {
       set worst [expr {min($worst, [$path slack])}]
     }

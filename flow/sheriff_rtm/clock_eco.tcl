@@ -37,21 +37,6 @@ proc tree_source {net} {
   }
 }
 
-proc worst_setup_through {pins} {
-  set worst 1.0
-  foreach item $pins {
-    set pin [sta::find_pin [join $item /]]
-    if {$pin eq "NULL"} {
-      error "flow: no pin [join $item /] in the timing graph"
-    }
-    set path [lindex [find_timing_paths -path_delay max -through $pin] 0]
-    if {$path ne ""} {
-      set worst [expr {min($worst, [$path slack])}]
-    }
-  }
-  return $worst
-}
-
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -191,7 +176,7 @@ if {$mode eq "f200"} {
     }
     $iterm disconnect
     $iterm connect $best
-    if {[worst_hold_through $data_pins] < 12e-12 || [worst_setup_through $data_pins] < 10e-12} {
+    if {[worst_hold_through $data_pins] < 12e-12 || [worst_slack_through max $data_pins] < 10e-12} {
       $iterm disconnect
       $iterm connect $net
       puts $report [format "%s %.1f ps from the mean, left on its leaf: %s would break hold or setup" \
