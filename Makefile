@@ -74,8 +74,8 @@ gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)
 
 .PHONY: all ci ci-flow lane top lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route \
 	lane-final lane-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final \
-	handoff scan-shift four-state clock-switch netlist-cases rtl-probes flat-timing clock-tree utilization slvt-share \
-	ir-split analysis-cases flow-cases signoff check-floorplan floorplan-cases clean-lane clean-top
+	handoff handoff-timing scan-shift four-state clock-switch netlist-cases rtl-probes flat-timing clock-tree \
+	utilization slvt-share ir-split analysis-cases flow-cases signoff check-floorplan floorplan-cases clean-lane clean-top
 
 all: lane top
 
@@ -209,12 +209,23 @@ $(TOP)/5_route_eco_f100.odb: $(TOP)/5_2_route.odb $(call src,$(ECO_FLOW)) $(call
 
 # clock stage: port registers onto leaves nearer the mean and the lane clocks balanced in f200, then the
 # scan clock in shift
-$(TOP)/5_route.odb: $(TOP)/5_route_eco_f100.odb $(call src,flow/sheriff_rtm/clock_eco.tcl flow/common/eco_timing.tcl) \
+$(TOP)/5_route_clock_shift.odb: $(TOP)/5_route_eco_f100.odb $(call src,flow/sheriff_rtm/clock_eco.tcl flow/common/eco_timing.tcl) \
     $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@FLOW_MODE=f200 FLOW_FROM=5_route_eco_f100 FLOW_TO=5_route_clock_f200 \
 	  $(call stage,flow/sheriff_rtm/clock_eco.tcl,$(TOP)/5_clock_f200.log)
-	@FLOW_MODE=shift FLOW_FROM=5_route_clock_f200 FLOW_TO=5_route \
+	@FLOW_MODE=shift FLOW_FROM=5_route_clock_f200 FLOW_TO=5_route_clock_shift \
 	  $(call stage,flow/sheriff_rtm/clock_eco.tcl,$(TOP)/5_clock_shift.log)
+
+# setup stage: the last setup misses taken by threshold-voltage swaps in f200 and f100, each swap timed
+# against the scan paths in shift
+$(TOP)/5_route.odb: $(TOP)/5_route_clock_shift.odb $(call src,flow/common/eco_setup.tcl flow/common/eco_timing.tcl) \
+    $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f200 FLOW_FROM=5_route_clock_shift FLOW_TO=5_route_setup_f200 \
+	  $(call stage,flow/common/eco_setup.tcl,$(TOP)/5_setup_f200.log)
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f100 FLOW_FROM=5_route_setup_f200 FLOW_TO=5_route_setup_f100 \
+	  $(call stage,flow/common/eco_setup.tcl,$(TOP)/5_setup_f100.log)
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=shift FLOW_FROM=5_route_setup_f100 FLOW_TO=5_route \
+	  $(call stage,flow/common/eco_setup.tcl,$(TOP)/5_setup_shift.log)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb \
     $(call src,flow/common/final.tcl) $(call src,$(TOP_FLOW))
@@ -274,6 +285,27 @@ handoff: $(HANDOFF)/sheriff_rtm.gds $(HANDOFF)/sheriff_rtm.lef \
 	$(foreach role,slow typical fast,$(HANDOFF)/sheriff_rtm_$(role).lib) \
 	$(HANDOFF_SDC) \
 	$(foreach level,sheriff_rtm rtm_lane,$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef)
+
+# The delivered constraints at each corner, timed as the chip reads them, with the lanes' timing views, and
+# flat at FF, where each lane's clock pin that a budget names stands for the first leaf input behind it.
+HANDOFF_TIMING := build/analysis/handoff_timing
+
+handoff-timing: handoff
+	@mkdir -p $(HANDOFF_TIMING)
+	@for mode in f200 f100; do for role in slow fast; do \
+	  HANDOFF_MODE=$$mode HANDOFF_ROLE=$$role HANDOFF_OUT=$(HANDOFF_TIMING) sta -no_init -exit \
+	    scripts/handoff_timing.tcl > $(HANDOFF_TIMING)/$${mode}_$$role.log 2>&1 || \
+	    { tail -20 $(HANDOFF_TIMING)/$${mode}_$$role.log; exit 1; }; \
+	  echo "$$mode $$role, with the lanes' views:"; cat $(HANDOFF_TIMING)/$${mode}_$$role.txt; \
+	done; done
+	$(PYTHON) scripts/flat_timing.py --map-lane-pins --modes f200 --corners FF \
+	  --lane-netlist $(HANDOFF)/rtm_lane.v --top-netlist $(HANDOFF)/sheriff_rtm.v \
+	  --lane-spef $(HANDOFF)/rtm_lane.spef --top-spef $(HANDOFF)/sheriff_rtm.spef \
+	  --sdc $(HANDOFF)/sheriff_rtm_f200_fast.sdc --out $(HANDOFF_TIMING)/flat_f200
+	$(PYTHON) scripts/flat_timing.py --map-lane-pins --modes f100 --corners FF \
+	  --lane-netlist $(HANDOFF)/rtm_lane.v --top-netlist $(HANDOFF)/sheriff_rtm.v \
+	  --lane-spef $(HANDOFF)/rtm_lane.spef --top-spef $(HANDOFF)/sheriff_rtm.spef \
+	  --sdc $(HANDOFF)/sheriff_rtm_f100_fast.sdc --out $(HANDOFF_TIMING)/flat_f100
 
 # the project's own checks on the final netlists, and their bad cases, each of which must fail
 NETSIM := build/netsim
@@ -362,6 +394,10 @@ analysis-cases:
 	  --lane-run $(ANALYSIS)/case_missing_copy/rtm_lane --top-run $(ANALYSIS)/case_missing_copy/sheriff_rtm \
 	  --sdc tests/cases/flat_timing/missing_copy.sdc --lane-sdc tests/cases/flat_timing/missing_copy_lane.sdc \
 	  --modes f200 --corners SS --out $(ANALYSIS)/case_missing_copy/out
+	@$(EXPECT_FAILURE) tests/cases/flat_timing/lane_pin_reference.expect $(PYTHON) scripts/flat_timing.py \
+	  --lane-run $(ANALYSIS)/case_missing_copy/rtm_lane --top-run $(ANALYSIS)/case_missing_copy/sheriff_rtm \
+	  --sdc tests/cases/flat_timing/lane_pin_reference.sdc --lane-sdc tests/cases/flat_timing/missing_copy_lane.sdc \
+	  --modes f200 --corners SS --out $(ANALYSIS)/case_missing_copy/reference
 
 # Every level from its sources to GDS, the sign-off command on each level and the checks above. It takes
 # hours, so it runs outside CI.

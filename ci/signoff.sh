@@ -25,6 +25,7 @@ start netlist_cases make netlist-cases
 start analysis_cases make analysis-cases
 start flow_cases make flow-cases
 start flat_timing make flat-timing
+start handoff_timing make handoff-timing
 finish keep
 
 # checks on the sign-off runs' figures

@@ -64,6 +64,7 @@ class Inputs:
         self.top_spef = args.top_spef or str(self.top_run / "parasitics" / "{corner}.spef")
         self.sdc = Path(args.sdc)
         self.lane_sdc = None if args.lane_sdc == "none" else Path(args.lane_sdc)
+        self.map_lane_pins = args.map_lane_pins
 
     def spefs(self, corner):
         return Path(self.lane_spef.format(corner=corner)), Path(self.top_spef.format(corner=corner))
@@ -152,6 +153,9 @@ def add_input_arguments(parser):
     parser.add_argument("--sdc", default=str(ROOT / "constraints/sheriff_rtm.sdc"))
     parser.add_argument("--lane-sdc", default=str(ROOT / "constraints/rtm_lane.sdc"),
                         help="read under each lane for its inner constraints, or 'none'")
+    parser.add_argument("--map-lane-pins", action="store_true",
+                        help="for constraints written against the lanes' timing views: a lane's clock pin named as "
+                             "a port delay's reference stands for the first leaf input behind it")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--jobs", type=int, default=2,
                         help="sessions side by side, one thread and about 10 GB each (at most 4)")
@@ -315,7 +319,7 @@ count_annotation annotation.txt
 
 stage sdc
 set ::clock_tree_built 1
-guard_reference_pins
+guard_reference_pins @MAP_LANE_PINS@
 source @SDC@
 
 stage lane_sdc
@@ -324,6 +328,7 @@ if {@LANE_SDC@ ne ""} { read_lane_constraints @LANE_SDC@ $lanes }
 stage analysis
 set_propagated_clock [all_clocks]
 foreach clock [all_clocks] { note clock [get_name $clock] [get_property $clock period] }
+note_mapped_pins
 if {@ANALYSIS@} {
   report_groups
   stage crossings
@@ -422,22 +427,62 @@ proc count_annotation {file} {
 }
 
 # OpenSTA crashes on a port delay whose reference pin belongs to a hierarchical instance, as a lane's clock pin
-# does in a flat read, so such a delay stops the session with its name instead.
-proc guard_reference_pins {} {
-  namespace eval ::flat {}
+# does in a flat read, so such a delay stops the session with its name instead. Constraints written for the
+# lanes' timing views, as the delivered ones are, name each lane's clock pin as the reference. With
+# map_lane_pins set, such a pin stands for the first leaf input, by name, on the lane's side of it, and the
+# session notes every leaf input there, so that its arrivals show how far the chosen one lies from the others.
+namespace eval ::flat {}
+proc guard_reference_pins {map_lane_pins} {
+  set ::flat::map_lane_pins $map_lane_pins
+  set ::flat::mapped [dict create]
   foreach command {set_input_delay set_output_delay} {
     rename ::$command ::flat::real_$command
     proc ::$command {args} [format {
       set at [lsearch -glob $args -ref*]
       if {$at >= 0} {
+        set pins {}
         foreach pin [lindex $args $at+1] {
           if {[get_property $pin is_hierarchical]} {
-            error "%1$s -reference_pin [name $pin]: a pin of a hierarchical instance, which OpenSTA can't time from"
+            if {!$::flat::map_lane_pins} {
+              error "%1$s -reference_pin [name $pin]: a pin of a hierarchical instance, which OpenSTA can't time from"
+            }
+            set pin [::flat::lane_side_pin $pin]
           }
+          lappend pins $pin
         }
+        lset args $at+1 $pins
       }
       eval ::flat::real_%1$s $args
     } $command]
+  }
+}
+
+proc ::flat::lane_side_pin {pin} {
+  set name [name $pin]
+  if {![dict exists $::flat::mapped $name]} {
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+        lappend loads [name $load]
+      }
+    }
+    if {![llength $loads]} {
+      error "-reference_pin $name: no leaf input on the lane's side of it"
+    }
+    dict set ::flat::mapped $name [lsort $loads]
+  }
+  return [get_pins [lindex [dict get $::flat::mapped $name] 0]]
+}
+
+proc note_mapped_pins {} {
+  dict for {name loads} $::flat::mapped {
+    set arrivals {}
+    foreach load $loads {
+      set pin [get_pins $load]
+      lappend arrivals $load [format %.2f [get_property $pin arrival_max_rise]] \
+        [format %.2f [get_property $pin arrival_min_rise]]
+    }
+    note mapped_pin $name {*}$arrivals
   }
 }
 
@@ -556,6 +601,7 @@ def session_script(inputs, mode, corner, analysis, clocks, limit):
         "@LANE_SDC@": tcl_word(inputs.lane_sdc.resolve()) if inputs.lane_sdc else "{}",
         "@HELPER@": tcl_word(HELPER),
         "@ANALYSIS@": "1" if analysis else "0",
+        "@MAP_LANE_PINS@": "1" if inputs.map_lane_pins else "0",
         "@CLOCKS@": "1" if clocks else "0",
         "@SLEW_LIMIT@": "{}" if limit is None else str(limit),
     }
@@ -645,6 +691,7 @@ class Facts:
         self.lane_sdc = []
         self.clocks = {}
         self.annotation = None
+        self.mapped_pins = []
         self.read()
 
     def read(self):
@@ -699,6 +746,8 @@ class Facts:
                     self.annotation = {fields[i]: int(fields[i + 1]) for i in range(1, len(fields), 2)}
                 elif kind == "lane_pins":
                     self.lane_pins = (int(fields[1]), int(fields[2]))
+                elif kind == "mapped_pin":
+                    self.mapped_pins.append(fields[1:])
                 elif kind == "clock_slew":
                     self.clock_slew = (int(fields[1]), float(fields[2]), float(fields[3]))
             elif line.startswith("Warning") or line.startswith("Error"):
@@ -790,6 +839,10 @@ def print_session(facts):
                     print(f"    {ps(slack):>10} ps  {start} ({launch}) -> {end} ({capture})")
                 if not rows:
                     print("    none")
+    for name, *loads in facts.mapped_pins:
+        arrivals = ", ".join(f"{loads[i]} {loads[i + 1]} / {loads[i + 2]} ps"
+                             for i in range(0, len(loads), 3))
+        print(f"  reference {name} read as {loads[0]}; leaf inputs behind it, late / early arrival: {arrivals}")
     for note in facts.notes:
         print(f"  note: {note}")
     for problem in facts.problems:

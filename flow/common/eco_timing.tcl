@@ -224,38 +224,59 @@ proc slew_ratio {cell} {
   return $ratio
 }
 
-# Data path cells from the endpoint back to the launching register, whose clock tree is left alone. The walk
-# also stops at a lane or a macro, whose clock pin is not named CLK, since the cells before it drive their
-# clocks (route-10's top had a lane's LCLK_F trunk buffer swapped).
-proc swap_on_path {endpoint slack pins slower hold_margin setup_margin slew_margin tried_name} {
-  upvar $tried_name tried
+# Output pins of the data path cells from the endpoint back to the launching register, whose clock tree is
+# left alone. The walk also stops at a lane or a macro, whose clock pin is not named CLK, since the cells
+# before it drive their clocks (route-10's top had a lane's LCLK_F trunk buffer swapped).
+proc path_outputs {pins} {
+  set outputs {}
   foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
       continue
     }
+    lappend outputs $pin
+    set cell [$pin instance]
+    if {[sta::find_pin [get_full_name $cell]/CLK] ne "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      break
+    }
+  }
+  return $outputs
+}
+
+# The cells on a path that have not been tried and have a flavour that next maps to another, each as its
+# output pin, name, master and the library cells of that other flavour (none where the kit lacks it).
+proc swap_candidates {pins next tried} {
+  set candidates {}
+  foreach pin [path_outputs $pins] {
     set cell [$pin instance]
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    if {![dict exists $tried $name] && [regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
-      dict set tried $name 1
-      set target [get_lib_cells -quiet */$base[dict get $slower $flavour]]
-      if {[llength $target]} {
-        set inputs [register_inputs $name]
-        set before [worst_hold $inputs]
-        set slew [slew_ratio $cell]
-        replace_cell $cell [lindex $target 0]
-        set after [worst_hold [list $endpoint]]
-        set setup [lindex [find_timing_paths -path_delay max -through $pin] 0]
-        if {$after > $slack && ($setup eq "" || [$setup slack] * 1e12 >= $setup_margin) &&
-            [worst_hold $inputs] >= min($before, $hold_margin * 1e-12) && [slew_ratio $cell] <= max($slew, 1.0 - $slew_margin / 100.0)} {
-          puts "flow: $name $master to [get_name [lindex $target 0]]"
-          return 1
-        }
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      }
+    if {![dict exists $tried $name] && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour] &&
+        [dict exists $next $flavour]} {
+      lappend candidates [list $pin $name $master [get_lib_cells -quiet */$base[dict get $next $flavour]]]
     }
-    if {[sta::find_pin $name/CLK] ne "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      break
+  }
+  return $candidates
+}
+
+proc swap_on_path {endpoint slack pins slower hold_margin setup_margin slew_margin tried_name} {
+  upvar $tried_name tried
+  foreach candidate [swap_candidates $pins $slower $tried] {
+    lassign $candidate pin name master target
+    set cell [$pin instance]
+    dict set tried $name 1
+    if {[llength $target]} {
+      set inputs [register_inputs $name]
+      set before [worst_hold $inputs]
+      set slew [slew_ratio $cell]
+      replace_cell $cell [lindex $target 0]
+      set after [worst_hold [list $endpoint]]
+      set setup [lindex [find_timing_paths -path_delay max -through $pin] 0]
+      if {$after > $slack && ($setup eq "" || [$setup slack] * 1e12 >= $setup_margin) &&
+          [worst_hold $inputs] >= min($before, $hold_margin * 1e-12) && [slew_ratio $cell] <= max($slew, 1.0 - $slew_margin / 100.0)} {
+        puts "flow: $name $master to [get_name [lindex $target 0]]"
+        return 1
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
     }
   }
   return 0
