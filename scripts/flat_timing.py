@@ -435,6 +435,9 @@ namespace eval ::flat {}
 proc guard_reference_pins {map_lane_pins} {
   set ::flat::map_lane_pins $map_lane_pins
   set ::flat::mapped [dict create]
+  if {$map_lane_pins} {
+    ::flat::guard_view_arcs
+  }
   foreach command {set_input_delay set_output_delay} {
     rename ::$command ::flat::real_$command
     proc ::$command {args} [format {
@@ -457,6 +460,22 @@ proc guard_reference_pins {map_lane_pins} {
   }
 }
 
+# Such constraints also disable the arcs of the other lane clock in each lane's view. Read flat, a lane has no
+# such arcs, so those commands are left out and counted.
+proc ::flat::guard_view_arcs {} {
+  set ::flat::view_arcs 0
+  rename ::set_disable_timing ::flat::real_set_disable_timing
+  proc ::set_disable_timing {args} {
+    foreach object [lindex $args end] {
+      if {[string match *_p_Instance $object] && [get_property $object is_hierarchical]} {
+        incr ::flat::view_arcs
+        return
+      }
+    }
+    eval ::flat::real_set_disable_timing $args
+  }
+}
+
 proc ::flat::lane_side_pin {pin} {
   set name [name $pin]
   if {![dict exists $::flat::mapped $name]} {
@@ -475,6 +494,9 @@ proc ::flat::lane_side_pin {pin} {
 }
 
 proc note_mapped_pins {} {
+  if {[info exists ::flat::view_arcs]} {
+    note view_arcs $::flat::view_arcs
+  }
   dict for {name loads} $::flat::mapped {
     set arrivals {}
     foreach load $loads {
@@ -746,6 +768,8 @@ class Facts:
                     self.annotation = {fields[i]: int(fields[i + 1]) for i in range(1, len(fields), 2)}
                 elif kind == "lane_pins":
                     self.lane_pins = (int(fields[1]), int(fields[2]))
+                elif kind == "view_arcs":
+                    self.notes.append(f"{fields[1]} set_disable_timing commands on a lane's view left out")
                 elif kind == "mapped_pin":
                     self.mapped_pins.append(fields[1:])
                 elif kind == "clock_slew":
