@@ -298,14 +298,12 @@ handoff-timing: handoff
 	    { tail -20 $(HANDOFF_TIMING)/$${mode}_$$role.log; exit 1; }; \
 	  echo "$$mode $$role, with the lanes' views:"; cat $(HANDOFF_TIMING)/$${mode}_$$role.txt; \
 	done; done
-	$(PYTHON) scripts/flat_timing.py --map-lane-pins --modes f200 --corners FF \
-	  --lane-netlist $(HANDOFF)/rtm_lane.v --top-netlist $(HANDOFF)/sheriff_rtm.v \
-	  --lane-spef $(HANDOFF)/rtm_lane.spef --top-spef $(HANDOFF)/sheriff_rtm.spef \
-	  --sdc $(HANDOFF)/sheriff_rtm_f200_fast.sdc --out $(HANDOFF_TIMING)/flat_f200
-	$(PYTHON) scripts/flat_timing.py --map-lane-pins --modes f100 --corners FF \
-	  --lane-netlist $(HANDOFF)/rtm_lane.v --top-netlist $(HANDOFF)/sheriff_rtm.v \
-	  --lane-spef $(HANDOFF)/rtm_lane.spef --top-spef $(HANDOFF)/sheriff_rtm.spef \
-	  --sdc $(HANDOFF)/sheriff_rtm_f100_fast.sdc --out $(HANDOFF_TIMING)/flat_f100
+	@status=0; for mode in f200 f100; do \
+	  $(PYTHON) scripts/flat_timing.py --map-lane-pins --modes $$mode --corners FF \
+	    --lane-netlist $(HANDOFF)/rtm_lane.v --top-netlist $(HANDOFF)/sheriff_rtm.v \
+	    --lane-spef $(HANDOFF)/rtm_lane.spef --top-spef $(HANDOFF)/sheriff_rtm.spef \
+	    --sdc $(HANDOFF)/sheriff_rtm_$${mode}_fast.sdc --out $(HANDOFF_TIMING)/flat_$$mode || status=1; \
+	done; exit $$status
 
 # the project's own checks on the final netlists, and their bad cases, each of which must fail
 NETSIM := build/netsim

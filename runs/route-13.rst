@@ -8,7 +8,8 @@ the hand-off constraints are written for each mode and corner (7a11112), and the
 database holds hold to 12 ps instead of 5 (1ff3c80). The lane was built twice from the same inputs, on two
 machines. The second build gave the first's synthesis, outline, global-route and routing figures again. The top
 was routed clean and taken through the repair stage; its clock stage broke hold and was started again with
-a new rule.
+a new rule, and a new setup stage took the last setup miss. The top's sign-off run failed on one slew pin,
+and the build machine was replaced before its last checks were read, with every database of the top.
 
 Causes
 ------
@@ -199,32 +200,121 @@ lanes end later than the unbuffered ones there, while at FF, where hold is judge
 The shift session (2,488 s) put 4 delay buffers on the sclk pins of lanes 2, 4, 5 and 7 and routed 8 nets
 again with 0 violations. After routing, each lane's sclk pin sees SCLK -8.0 to +10.7 ps from its cclk pin at
 SS and -11.9 to +1.4 ps at FF (route-12: -23.1 to +11.1 and +5.0 to +32.4 ps). Hold in shift is +34.1 ps at
-SS and +11.6 ps at FF, and one pin stays over the stage's slew limit. Final and GDS followed (101 s for the
-final stage); the routed top's picture in ``runs/sheriff_rtm_final.png`` is route-13's.
+SS and +11.6 ps at FF, and one pin stays over the stage's slew limit.
 
 The sdc check's two 'tool:' rows were tried again with signoff 1.6d, in an early run of the top's synthesis
 netlist on route-13's lane views, with the same result: at SS the descriptor inputs read a written minimum of
 0.48 ns against at most 0.04, and the lane-clock scan outputs a written maximum of -0.34 ns against at least
 0.1.
 
+Setup stage
+-----------
+
+The clock stage left ``u_rec_merge.u_export.own_ready`` 24.3 ps short of setup at SS, at the enable of merge
+stage 3's output clock gate, in f200 and f100. A setup stage now follows the clock stage (9fd33d5). It moves
+cells of each failing path one threshold-voltage flavour faster (R to L, L to SL) where the endpoint gains,
+the worst setup slack does not fall and hold through the cell keeps 12 ps, or is no worse than before. A
+swap keeps every pin and wire, so the stage routes nothing. Its shift session times each swap against the
+scan paths and takes back any under which hold falls below the margin.
+
+The stage ran by hand on the clock stage's database (``make`` would also have run the repair and clock
+stages again, since 9f84d2e changed their shared procs' text; their result would be the same)::
+
+    session   edits                                           CCLK setup at SS       hold at FF   time
+    f200      _27292_ INVx1 R to L (-24.3 to -1.8 ps),        -24.3 to +15.7 ps      +11.6 ps     205 s
+              _27280_ AND2x2 R to L (-1.8 to +18.2 ps)
+    f100      none                                            +15.7 ps               +11.6 ps     196 s
+    shift     both swaps kept, no hold path through either                           +11.6 ps     161 s
+
+The worst CCLK path at SS then has +15.7 ps and LCLK_F +11.4 ps. The stage's procs were then merged with the
+repair stage's path walk, and the merged stage, run again from the same database, wrote a byte-identical
+database in each session. Final (106 s) and GDS followed; the routed top's picture in
+``runs/sheriff_rtm_final.png`` is route-13's after the setup stage. The routed top has 47,162 cells besides
+9,380 taps, 6.7% of them SLVT (slvt_share.py), and its utilization is 49.6% against 52% (utilization.py).
+
+Sign-off
+--------
+
+``signoff run signoff/sheriff_rtm.toml -j 6 --record`` started on the final top after the setup stage. Its
+log was last read 2 h 41 min into the run. The build machine was then replaced, and the log, the sign-off
+folder and every database of route-13's top were lost with it, so the run's last checks and its verdict were
+never read. The log as read::
+
+    pass       lock, size, design, structure, equiv, bench (19), rtl, coverage, grid, gatesim (24), mutants,
+               lvs, placement, crossings (8), power, parasitics, slack (63 of 63), corners, macros (15), drc
+    fail       electrical: one pin over the slew limit in every mode
+    n/a        frozen, rebuilt, antenna
+    not read   clocks, exceptions, constrained, ir, routing, sdc, the remaining checks and the verdict
+
+The slew miss is on ``wire21251/A``, 362.4 ps at SS, 359.6 ps at TT and 359.2 ps at FF against 320 ps. Its
+net runs about 159 um from ``wire21252``, a BUFx24 at (478.2, 116.4) um, down the clock channel to
+``wire21251`` at (523.2, 2.4) um beside the south edge. This is the pin that the repair stage left over its
+limit, since no larger buffer helps there. The fix is a repeater halfway along the net, which needs an ECO
+with routing on the final database. It was not made before the database was lost.
+
+The run's figures reached ``runs/signoff.csv``: setup slack +6.9 ps and hold slack +7.5 ps over every mode
+and corner, 70,080 timed endpoints, a wire length of 1,174,720 um and 139.1 mW, an estimate that rests on
+the macros' typical-only views (route-12's record: 266.3 mW, a difference whose cause was not looked into).
+
+Hand-off constraints at each corner
+-----------------------------------
+
+``make handoff`` wrote the views and the nine constraint files from the final database, each file from a
+session with one corner loaded. In the f200 files the descriptors' minimum input delay is 40 ps plus the
+lane's mean LCLK_F arrival at that corner (245.3 ps at FF, 317.1 at TT, 444.6 at SS), counted from each
+lane's ``lclk_f`` pin. ``make handoff-timing`` timed the delivered files in two ways: as the chip reads them,
+with the top's netlist, the lanes' timing views of the same corner and the top's SPEF
+(``scripts/handoff_timing.tcl``), and flat at FF, with both levels' netlists and SPEF and each lane's clock
+pin read as the first leaf input behind it (``flat_timing.py --map-lane-pins``). That leaf is the lane's
+first clock buffer, 1.1 to 1.8 ps later than the other leaf on the same net, and the lane port's wire lies
+before it, so the flat figures lean a little to the optimistic side. The views' arcs that disable the other
+lane clock have no flat counterpart and were left out (4,168 commands). The 48 reset bounds that end on the
+lanes' reset pins cannot be read flat either (OpenSTA warns that a hierarchical pin is no endpoint), which
+flat_timing.py counts as a failure, and the reset bound from the ports still covers those paths::
+
+    descriptor hold      views SS     views FF     flat FF (delivered file)    flat FF (project SDC)
+    f200                 +46.3 ps     +13.0 ps     -8.2 ps (469 endpoints)     -23.4 ps
+    f100                 +44.5 ps     +12.3 ps     -8.1 ps (199 endpoints)     -25.4 ps
+
+Read flat, the delivered f200 file at FF misses descriptor hold by 8.2 ps, on the capture registers
+``u_capture_1.out_beat1[246]`` of every lane, where the lanes' views read +13.0 ps, and the f100 file by
+8.1 ps, where they read +12.3 ps. The views are thus 20 to 21 ps optimistic on these inputs. A view folds the lane's clock insertion into its hold check, which the
+derates do not reach, while the flat read derates the capture register's clock path inside the lane. The
+project's own flat timing reads the descriptors 15 ps worse again, because its constraints count from the
+register nearest the mean arrival over all eight lanes rather than from each lane's pin and mean. So the
+delivered constraints at FF do not give the flat figure: the chip, timing with the views, would read 21 ps
+more hold margin on the descriptor inputs than the layout has. Closing this needs about 10 ps more hold delay
+at the lanes' descriptor inputs, or views that carry the derates.
+
+The same pair of readings at SS and in the other checks::
+
+    f200 FF, every group     views                          flat (delivered file)
+    CCLK hold                +11.2 ps                       -21.6 ps (76), lane 3's records into merge stage 3
+    LCLK_F setup             +317.0 ps                      +295.9 ps
+    CCLK setup               +129.1 ps                      +129.1 ps
+
+Flat timing
+-----------
+
+``flat_timing.py`` on the final netlists and SPEF of both levels, with the project's constraints, after the
+setup stage (2 sessions side by side, 14.2 to 34.6 minutes each)::
+
+    mode    SS setup                     SS hold      FF hold
+    f200    -4.3 ps (scan_out[1])        -25.2 ps     -23.4 ps (4,036 descriptor endpoints; CCLK -21.6 ps)
+    f100    -4.3 ps (scan_out[1])        -38.5 ps     -25.4 ps
+    shift                                -40.4 ps     -38.8 ps (668), inside the lanes across their domains
+    (before the setup stage: setup -24.3 ps on own_ready; route-12: hold -26.7, -29.1 and -79.3 ps at FF)
+
+The setup miss is lane 0's ``u_table_pipe.data_a[14]`` to the output ``scan_out[1]``, the path that the
+repair stage's shift session sized for slew. The views read it at +15.7 ps or better.
+
 Not run or not finished
 -----------------------
 
-- The top has a final database and GDS on the mended RTL, but no sign-off run. Flat timing on it
-  (``flat_timing.py`` on the final netlists and SPEF of both levels, 53 minutes at 3 sessions side by side)
-  gave the following, whose paths were not read before the record was written::
-
-      f200   setup -24.3 ps at SS; hold -25.2 ps at SS, -23.4 ps at FF
-      f100   setup -24.3 ps at SS; hold -38.5 ps at SS, -25.4 ps at FF
-      shift  hold -40.4 ps at SS, -38.8 ps at FF
-      (route-12: hold -26.7 ps at FF in f200, -29.1 ps in f100, -79.3 ps in shift)
-- ``make handoff`` wrote the views and the nine constraint files. ``flat_timing.py`` with the delivered
-  ``sheriff_rtm_f200_fast.sdc`` at FF stopped at once: the file counts the descriptor budgets from
-  ``g_lane[0].u_lane/lclk_f`` and the other lanes' clock pins, which are leaf pins where the lane is read as
-  its timing view, as at the chip, but hierarchical pins in a flat session, from which OpenSTA cannot time.
-  The delivered constraints at FF therefore still have to be timed with the lane's views, and their
-  descriptor hold compared with flat timing's.
-- After the repair stage, ``u_rec_merge.u_export.own_ready`` misses setup at SS by 24.3 ps at a clock gate's
-  enable in f100 and f200. Nothing in the flow mends it yet.
-- The lane's hold margin in shift at sign-off is 0.3 ps. The gap between the repair stage's timing and
-  sign-off's grew from 7.5 ps on the first build to 8.1 ps here.
+- The top's sign-off after the log was last read, and its verdict. The run's folder was lost with the machine.
+- The slew ECO on ``wire21251``'s net.
+- ``clock_tree.py`` and ``ir_split.py`` on route-13's top, which read the sign-off folder.
+- The scan shift simulation of route-13's top netlist was started, and its result was never read. The
+  four-state simulation of that netlist passes, with 101 control outputs (419 s).
+- Every database of route-13's top was lost with the build machine, so nothing further can be run on it. A
+  new build from the sources follows in the next run.

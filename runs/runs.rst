@@ -317,17 +317,19 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-13
      - sheriff_rtm
-     - the RTL of 6528052 on route-13's signed-off lane: detailed route, repair stage, clock stage, final
-       and GDS; no sign-off. The clock stage's first f200 session broke hold (-133.0 at FF on 157 endpoints)
-       and ran again with the rule of 182b560 (a first attempt on the first lane build: CCLK -31.4 at global
-       route, overflow 418 in 329 gcells)
-     - clock stage: CCLK -24.3 (own_ready to a merge stage's clock gate), LCLK_F +11.4; global route: CCLK -33.7
-       (exp_tready to u_rec_merge.sent), LCLK_F +28.9
-     - -24.3 (clock stage)
-     - +11.9 at FF in f200 and +11.6 in shift after the clock stage (first f200 session: -133.0)
+     - the RTL of 6528052 on route-13's signed-off lane: detailed route, repair, clock and setup stages,
+       final, GDS and sign-off, which failed electrical on one slew pin; its last checks and verdict were
+       not read before the build machine and the top's databases were lost. The clock stage's first f200
+       session broke hold (-133.0 at FF on 157 endpoints) and ran again with the rule of 182b560 (a first
+       attempt on the first lane build: CCLK -31.4 at global route, overflow 418 in 329 gcells)
+     - sign-off: +6.9 (record); setup stage: CCLK +15.7, LCLK_F +11.4; clock stage: CCLK -24.3 (own_ready to
+       a merge stage's clock gate); global route: CCLK -33.7 (exp_tready to u_rec_merge.sent), LCLK_F +28.9
+     - 0 (sign-off)
+     - +7.5 at sign-off (record); +11.6 at FF after the setup stage (first f200 session of the clock
+       stage: -133.0)
      - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session
      - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
-     - n/a
+     - 5,707.4 (sign-off record)
 
 Records
 -------
@@ -369,7 +371,8 @@ Records
 - :doc:`route-12` a clock stage on route-11's routed top that moves one port register to another leaf and
   balances the lane and scan clock trunks lane by lane, its complete sign-off run, and flat timing after it.
 - :doc:`route-13` the mended RTL (merge stages' readies, scan-op reference time, captured lane-clock count),
-  the lane rebuilt and signed off with a wider hold margin in the repair stage, and the top routed and
-  repaired, with a clock stage that broke hold.
+  the lane rebuilt and signed off with a wider hold margin in the repair stage, the top routed and
+  repaired, with a clock stage that broke hold and a setup stage, its sign-off run cut short by the loss of
+  the build machine, and the hand-off constraints timed with the lanes' views and flat.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

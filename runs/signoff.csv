@@ -18,16 +18,16 @@ rtm_lane,wire_length_um,369986
 sheriff_rtm,bench_desc_mps,562
 sheriff_rtm,bench_traffic_end_ns,4920
 sheriff_rtm,bench_traffic_start_ns,1720
-sheriff_rtm,cell_area_um2,5016.76
+sheriff_rtm,cell_area_um2,5707.38
 sheriff_rtm,core_area_um2,221303
 sheriff_rtm,die_area_um2,224042
 sheriff_rtm,excepted_endpoints,612
 sheriff_rtm,exceptions,19
-sheriff_rtm,hold_slack_ns,0.000964
+sheriff_rtm,hold_slack_ns,0.007505
 sheriff_rtm,max_delays_ns,11.3334
 sheriff_rtm,period_ns,0.888889
-sheriff_rtm,power_mw,266.326
-sheriff_rtm,setup_slack_ns,0.046098
-sheriff_rtm,synth_cells,16576
-sheriff_rtm,timed_endpoints,70110
-sheriff_rtm,wire_length_um,1.13062e+06
+sheriff_rtm,power_mw,139.081
+sheriff_rtm,setup_slack_ns,0.006927
+sheriff_rtm,synth_cells,19186
+sheriff_rtm,timed_endpoints,70080
+sheriff_rtm,wire_length_um,1.17472e+06
