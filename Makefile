@@ -218,14 +218,23 @@ $(TOP)/5_route_clock_shift.odb: $(TOP)/5_route_eco_f100.odb $(call src,flow/sher
 
 # setup stage: the last setup misses taken by threshold-voltage swaps in f200 and f100, each swap timed
 # against the scan paths in shift
-$(TOP)/5_route.odb: $(TOP)/5_route_clock_shift.odb $(call src,flow/common/eco_setup.tcl flow/common/eco_timing.tcl) \
+$(TOP)/5_route_setup_shift.odb: $(TOP)/5_route_clock_shift.odb $(call src,flow/common/eco_setup.tcl flow/common/eco_timing.tcl) \
     $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
 	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f200 FLOW_FROM=5_route_clock_shift FLOW_TO=5_route_setup_f200 \
 	  $(call stage,flow/common/eco_setup.tcl,$(TOP)/5_setup_f200.log)
 	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f100 FLOW_FROM=5_route_setup_f200 FLOW_TO=5_route_setup_f100 \
 	  $(call stage,flow/common/eco_setup.tcl,$(TOP)/5_setup_f100.log)
-	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=shift FLOW_FROM=5_route_setup_f100 FLOW_TO=5_route \
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=shift FLOW_FROM=5_route_setup_f100 FLOW_TO=5_route_setup_shift \
 	  $(call stage,flow/common/eco_setup.tcl,$(TOP)/5_setup_shift.log)
+
+# slew stage: a repeater halfway along each net that is still over the slew limit, routed in f200, and the
+# result timed in shift
+$(TOP)/5_route.odb: $(TOP)/5_route_setup_shift.odb $(call src,flow/common/eco_slew.tcl flow/common/eco_timing.tcl) \
+    $(call src,$(TOP_SDC)) $(call src,$(TOP_FLOW))
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=f200 FLOW_FROM=5_route_setup_shift FLOW_TO=5_route_slew_f200 \
+	  $(call stage,flow/common/eco_slew.tcl,$(TOP)/5_slew_f200.log)
+	@FLOW_LEVEL=sheriff_rtm FLOW_MODE=shift FLOW_FROM=5_route_slew_f200 FLOW_TO=5_route \
+	  $(call stage,flow/common/eco_slew.tcl,$(TOP)/5_slew_shift.log)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb \
     $(call src,flow/common/final.tcl) $(call src,$(TOP_FLOW))

@@ -50,54 +50,9 @@ stage_mark repair
 legalize_changed $block $cells_before
 global_connect
 
-# nets whose pins changed or moved lose their wires
-set changed [changed_nets $block $cells_before $pins_before]
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "flow: [dict size $changed] nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_eco_repair_$mode.rpt
-
-# The router keeps every other wire and checks the new ones against them. The access points saved in the
-# database predate the new cells, so they are all found afresh. On route-8's lane the router stopped in its
-# first pass on DRT-1231, a pin without access point on a net that no repair touched. Such a net then loses
-# its wires too and the router runs again, at most three times. Violations that it leaves stand in its
-# report and in sign-off's routing check.
-if {[dict size $changed]} {
-  for {set round 1} {1} {incr round} {
-    foreach point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $point
-    }
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $build_dir/eco_repair_drc_$mode.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$round == 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        error "flow: no pin $pin in the database"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "flow: $pin has no access point, net [$net getName] is routed again"
-    }
-  }
-  puts "flow: [drt::detailed_route_num_drvs] router violations after the repair"
+set changed [unroute_changed $block $cells_before $pins_before $build_dir/congestion_eco_repair_$mode.rpt]
+if {$changed} {
+  route_changed $block $build_dir/eco_repair_drc_$mode.rpt "the repair"
 }
 stage_mark route
 global_connect

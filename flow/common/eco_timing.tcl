@@ -389,14 +389,8 @@ proc restore_buffer {undo} {
 # scan_in[42] input buffer under the limit where its routed net gave 349 ps at SS.
 proc upsize_for_slew {hold_margin slew_margin} {
   set sizes [dict create BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {xp33 xp67 1 2 3 4 5 6 8 11 13}]
-  set file [file join $::build_dir slew_violators.txt]
-  report_check_types -max_slew -violators -no_line_splits > $file
-  set in [open $file]
-  set text [read $in]
-  close $in
-  file delete $file
   set drivers {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $text] {
+  foreach name [slew_violator_pins] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
       set pin [get_ports -quiet $name]
@@ -449,4 +443,69 @@ proc upsize_for_slew {hold_margin slew_margin} {
   }
   puts "flow: $sized drivers sized up for slew"
   return $sized
+}
+
+# Nets whose pins changed or moved lose their wires, and the incremental global route ends with guides for
+# them. Returns their count.
+proc unroute_changed {block cells_before pins_before congestion_report} {
+  set changed [changed_nets $block $cells_before $pins_before]
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "flow: [dict size $changed] nets routed again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  return [dict size $changed]
+}
+
+# The router keeps every other wire and checks the new ones against them. The access points saved in the
+# database predate the new cells, so they are all found afresh. On route-8's lane the router stopped in its
+# first pass on DRT-1231, a pin without access point on a net that no repair touched. Such a net then loses
+# its wires too and the router runs again, at most three times. Violations that it leaves stand in its
+# report and in sign-off's routing check.
+proc route_changed {block drc_report step} {
+  for {set round 1} {1} {incr round} {
+    foreach point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+    }
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter 20 -or_seed 1 -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$round == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "flow: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "flow: $pin has no access point, net [$net getName] is routed again"
+    }
+  }
+  puts "flow: [drt::detailed_route_num_drvs] router violations after $step"
+}
+
+# pins over the slew limit on the timer's present wires
+proc slew_violator_pins {} {
+  set file [file join $::build_dir slew_violators.txt]
+  report_check_types -max_slew -violators -no_line_splits > $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  file delete $file
+  return [lmap {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $text] {set name}]
 }

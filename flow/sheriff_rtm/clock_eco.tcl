@@ -336,20 +336,9 @@ dict for {trunk setting} $trunks {
 }
 report_eco_timing $build_dir/clock_eco_estimate_$mode.txt $scenes
 
-set changed [changed_nets $block $cells_before $pins_before]
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "flow: [dict size $changed] nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_clock_eco_$mode.rpt
-if {[dict size $changed]} {
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  detailed_route -output_drc $build_dir/clock_eco_drc_$mode.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
-  puts "flow: [drt::detailed_route_num_drvs] router violations after the clock changes"
+set changed [unroute_changed $block $cells_before $pins_before $build_dir/congestion_clock_eco_$mode.rpt]
+if {$changed} {
+  route_changed $block $build_dir/clock_eco_drc_$mode.rpt "the clock changes"
 }
 stage_mark route
 global_connect
