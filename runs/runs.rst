@@ -331,6 +331,27 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
      - 5,707.4 (sign-off record)
 
+   * - route-14
+     - rtm_lane
+     - route-13's lane rebuilt from the same sources on a new build machine, complete sign-off run
+     - sign-off: +31.9; global route CCLK +47.1, LCLK_F +69.8
+     - 0 (sign-off)
+     - +0.3 at sign-off, the worst of every mode, as route-13
+     - 0
+     - 0 after 6 iterations (25,496 after the first)
+     - 8,807.2 (sign-off record)
+
+   * - route-14
+     - sheriff_rtm
+     - the top rebuilt on route-14's lane with the slew stage of a97878a; global route's f200 session,
+       the rest in progress
+     - global route: CCLK -33.7 (u_rec_merge.sent), LCLK_F +28.9, as route-13
+     - -34.5 (global route)
+     - n/a
+     - 539 in 450 gcells (f200 session)
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -374,5 +395,7 @@ Records
   the lane rebuilt and signed off with a wider hold margin in the repair stage, the top routed and
   repaired, with a clock stage that broke hold and a setup stage, its sign-off run cut short by the loss of
   the build machine, and the hand-off constraints timed with the lanes' views and flat.
+- :doc:`route-14` both levels rebuilt from the sources on a new build machine, the lane's sign-off again, and
+  a slew stage that puts a repeater on a net that no driver size serves.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

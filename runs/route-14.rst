@@ -1,0 +1,84 @@
+Route-14: both levels rebuilt on a new build machine
+===================================================
+
+Route-14 builds both levels again from the sources, because the build machine that held route-13's databases
+was replaced. The RTL is that of 6528052 and the flow is route-13's with a slew stage after the setup stage
+(a97878a). The lane and the top run at 8 threads, as in route-13.
+
+Lane
+----
+
+The lane gave route-13's figures at every stage::
+
+    figure                              route-14                 route-13
+    cells at synthesis                  41,445                   41,445
+    outline, die                        128.7 x 112.6 um,        the same
+                                        1045.0 x 209.0 um
+    global route                        overflow 0               overflow 0
+    detailed route violations           25,496 after the first   the same
+                                        iteration, 0 after the
+                                        sixth (3,713 s)
+    repair stage swaps (f200, shift,    304, 8, 7                304, 8, 7
+    f100)
+    hold after the stage at FF          +10.9, +8.4, +10.9 ps    the same
+
+The repair stage ran twice, since ``make -j2`` had stamped its scripts before the procs below were moved,
+and both runs wrote the same views, byte for byte.
+
+``signoff run signoff/rtm_lane.toml -j 6 --record`` ended::
+
+    SIGNOFF PASS rtm_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults,
+    record
+
+Its 16 recorded figures are those of route-13 (``runs/signoff.csv`` is unchanged), among them setup slack
++31.9 ps, hold slack +0.3 ps and a wire length of 369,986 um.
+
+Slew stage
+----------
+
+Route-13's top failed sign-off on one net, 159 um from a BUFx24 down the clock channel to a buffer at the
+south edge (362.4 ps at SS against 320). The repair stage sizes drivers only, and no larger size helped
+there. The new stage (``flow/common/eco_slew.tcl``) takes each net that is still over the limit less 5% and
+puts a BUFx12f halfway along the L-shaped path from its driver to its farthest failing load, on whichever
+L stays clear of the lanes and macros, with the failing loads behind it. It routes the changed nets in its
+f200 session and only times the result in shift.
+
+It was tried on a copy of the lane's routed database before the lane's repair stage, with the limit set to
+305 ps so that some pins fail (``FLOW_SLEW_LIMIT=305``)::
+
+    figure                      before          after
+    pins over 290 ps at SS      21              0
+    repeaters                                   2 (nets of 10 and 11 loads)
+    CCLK setup at SS            +31.9 ps        +31.9 ps
+    hold at SS / FF (f200)      +13.0 / +4.4    +12.8 / +4.3 ps
+    hold at SS / FF (shift)                     +8.0 / +1.7 ps
+
+The lane's own incremental route stopped once on DRT-1231, at a scan enable pin that the stage had not
+touched, routed that net again and ended with 247 violations (5,812 s at 4 threads). The lane keeps the rule
+that its ECO stages add no cells, and it does not run this stage.
+
+The wire removal, incremental global route and detailed route that the repair, clock and slew stages share
+are now procs in ``flow/common/eco_timing.tcl``. The lane's repair stage above ran on them.
+
+Top
+---
+
+The top's synthesis gave route-13's 19,186 cells. The f200 session of global route (3,768 s, 3,751 s of it
+in repair) ended as route-13's did::
+
+    overflow         539 in 450 gcells
+    CCLK at SS       -33.7 ps (u_rec_merge.sent)
+    LCLK_F at SS     +28.9 ps
+    CCLK at FF       +125.5 ps
+
+The sdc check's two 'tool:' rows were tried again, in an early run of the top's synthesis netlist on the
+rebuilt lane's views, with the same result: at SS the descriptor inputs read a written minimum of 0.4846 ns
+(maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
+a written -0.4446 to -0.3446 ns against at least 0.1.
+
+Not run or not finished
+-----------------------
+
+- The top's build goes on from global route: its shift hold session, detailed routing, the repair, clock,
+  setup and slew stages, final and GDS, and its sign-off have not run yet.
+- The slew stage has run only on the lane copy above, not on the top.

@@ -29,7 +29,9 @@ and its project checks pass on its netlist; the lane rows give its figures where
 top on this RTL was routed clean and taken through the repair, clock and setup stages to GDS. Its sign-off
 run passed slack, DRC and LVS and failed electrical on one pin over the slew limit, and the build machine,
 with that top's databases and the run's log, was replaced before the run's last checks and verdict were
-read. The top is being built again from the sources. The last top with a complete sign-off run is
+read. Route-14 builds both levels again from the sources on the new machine: its lane gave route-13's
+figures at every stage and SIGNOFF PASS again, and its top, with a new slew stage for such nets, is still
+being built. The last top with a complete sign-off run is
 route-12's (c5b4141), built from the RTL of 92e9631, which has the three faults, on route-9's lane, and the
 top rows that name route-12 are its figures.
 
@@ -65,7 +67,7 @@ miss their targets. Figures that rest on the macros' typical-only views, at the 
 | Four-state check | no control output unknown after reset | pass with 8 outputs on route-13's lane netlist, and with 101 outputs on route-13's top | four_state.py on route-13 |
 | Clock-switch check | 200 switches a lane | pass on route-13's lane netlist, 8 of 8 lanes (shortest phase 493 ps, slowest switch 4.59 LCLK_S cycles) | clock_switch.py on route-13 |
 | Lane detailed route | no violations | 0 after 6 iterations (25,496 after the first), 7,631 s at 8 threads (3,732 s for the same result on another machine) | route-13 |
-| Lane sign-off, every check | SIGNOFF PASS | route-13: SIGNOFF PASS in one complete run, 26 checks pass (DRC, LVS, routing, IR drop, power, equivalence, rtl, crossings, bench and gate-level runs, mutants, coverage, slack, clocks, electrical, sdc, constrained, exceptions among them), 8 not applicable; route-9 to route-11 alike on the older RTL | route-13 lane sign-off (edb950a) |
+| Lane sign-off, every check | SIGNOFF PASS | route-13: SIGNOFF PASS in one complete run, and again on route-14's rebuild with the same recorded figures, 26 checks pass (DRC, LVS, routing, IR drop, power, equivalence, rtl, crossings, bench and gate-level runs, mutants, coverage, slack, clocks, electrical, sdc, constrained, exceptions among them), 8 not applicable; route-9 to route-11 alike on the older RTL | route-13 lane sign-off (edb950a) |
 | Lane timing at sign-off, SS / FF | no negative slack | setup +31.9 ps at SS; hold +2.1 ps at FF in f200 and f100 and +0.3 ps in shift, with the repair stage holding 12 ps (the first route-13 build, at 5 ps: -0.6 ps at FF on tbl_rdata_b[80] and -2.0 ps on scan_in[3] in shift; route-9: +21.1, +4.8 and +4.0 ps) | route-13 sign-off |
 | Lane static IR drop | 1% of 3% | 0.384% on VDD (2.69 mV) (route-9: 0.35%) | route-13 sign-off |
 | Lane slew | 320 ps | none over, worst 302.0 ps at FF and 293.3 ps at SS (route-9: 310.1 ps) | route-13 sign-off |
@@ -92,7 +94,8 @@ miss their targets. Figures that rest on the macros' typical-only views, at the 
 The route-7 to route-12 figures come from [runs/route-7.rst](runs/route-7.rst),
 [runs/route-8.rst](runs/route-8.rst), [runs/route-9.rst](runs/route-9.rst),
 [runs/route-10.rst](runs/route-10.rst), [runs/route-11.rst](runs/route-11.rst) and
-[runs/route-12.rst](runs/route-12.rst), route-13's from [runs/route-13.rst](runs/route-13.rst), and the
+[runs/route-12.rst](runs/route-12.rst), route-13's from [runs/route-13.rst](runs/route-13.rst), route-14's from
+[runs/route-14.rst](runs/route-14.rst), and the
 earlier runs' figures come from their records listed in [runs/runs.rst](runs/runs.rst). Route-7's lane is from
 the flow of commit 505dd4d, its top from c8ace72 and 63525ec (the lane and scan clock trunks); route-8's lane
 is route-7's placement with the tree stage of e7a3410; route-9's lane is route-8's routed lane through the
@@ -126,8 +129,10 @@ Open, each with its figure in signoff/pending:
   and setup stages on the routed database left CCLK setup at +15.7 ps at SS and hold at +11.6 ps at FF in
   their own timing. Its sign-off run passed slack, DRC and LVS and failed electrical on one pin over the slew
   limit (362.4 ps at SS against 320 ps), on a 159 um net down the clock channel that no larger driver
-  serves and that needs a repeater. The build machine was replaced before the run's last checks were read,
-  and every database of that top was lost, so the top is being built again from the sources.
+  serves. The build machine was replaced before the run's last checks were read, and every database of that
+  top was lost, so the top is being built again from the sources (route-14). A slew stage after the setup
+  stage now puts a repeater halfway along such a net (a97878a). It has run on a copy of the lane's routed
+  database only, not yet on the top.
 - The delivered constraints at FF do not give flat timing's descriptor hold. Timed with the lanes' views
   they read +13.0 ps (f200) and +12.3 ps (f100), and read flat, with each lane's clock pin taken as the first
   leaf behind it, -8.2 and -8.1 ps. The views fold the lane's clock insertion into the hold check, where the
