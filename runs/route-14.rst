@@ -76,6 +76,23 @@ rebuilt lane's views, with the same result: at SS the descriptor inputs read a w
 (maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
 a written -0.4446 to -0.3446 ns against at least 0.1.
 
+Views and derates
+-----------------
+
+Route-13's delivered constraints at FF read descriptor hold about 21 ps better with the lanes' views than
+flat. The lane's own timing at FF, from its final netlist and SPEF with its f200 constraints, shows where
+most of it goes. On ``desc_data[502]`` into ``u_capture_1.out_beat1[246]``, the endpoint of route-13's flat
+miss::
+
+    figure                                   with the derates    without them    the fast view
+    capture clock at the register            273.4 ps            260.4 ps
+    data delay from the pin                  23.8 ps             25.0 ps
+    hold constraint (clock + hold - data)    255.7 ps            241.5 ps        241.56 ps (fall)
+
+The view's hold arc is the one without the derates, so ``write_timing_model`` leaves the 5% derates out of
+the lane's check arcs, and the top, which derates only delays, never adds them back. That is 14.2 ps of the
+21 ps here. The rest was not traced.
+
 Not run or not finished
 -----------------------
 

@@ -136,7 +136,9 @@ Open, each with its figure in signoff/pending:
 - The delivered constraints at FF do not give flat timing's descriptor hold. Timed with the lanes' views
   they read +13.0 ps (f200) and +12.3 ps (f100), and read flat, with each lane's clock pin taken as the first
   leaf behind it, -8.2 and -8.1 ps. The views fold the lane's clock insertion into the hold check, where the
-  derates do not reach it, and so read about 21 ps optimistic on these inputs.
+  derates do not reach it, and so read about 21 ps optimistic on these inputs. On the worst input the lane's
+  own timing at FF gives a hold constraint of 255.7 ps with the derates, where the view has 241.6 ps, the
+  figure without them (route-14).
 - Route-12's top has no timing, slew, clock or DRC miss at sign-off, and its complete run ends SIGNOFF OPEN,
   open only on the sdc check's two 'tool:' rows below, so the top cannot reach SIGNOFF PASS while they stand.
 - Flat timing on route-13 misses setup by 4.3 ps at SS on lane 0's path to scan_out[1], and hold on the
