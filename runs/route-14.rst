@@ -71,6 +71,10 @@ in repair) ended as route-13's did::
     LCLK_F at SS     +28.9 ps
     CCLK at FF       +125.5 ps
 
+The shift hold session (1,918 s) also gave route-13's result, an overflow of 550 in 421 gcells, with shift
+hold from -43.5 to +17.8 ps at SS and from -92.2 to -60.2 ps at FF (399 endpoints, ``u_hist.rdata_q[44]`` to
+``u_hist.macro_wdata[44]`` the worst).
+
 The sdc check's two 'tool:' rows were tried again, in an early run of the top's synthesis netlist on the
 rebuilt lane's views, with the same result: at SS the descriptor inputs read a written minimum of 0.4846 ns
 (maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
@@ -96,6 +100,6 @@ the lane's check arcs, and the top, which derates only delays, never adds them b
 Not run or not finished
 -----------------------
 
-- The top's build goes on from global route: its shift hold session, detailed routing, the repair, clock,
+- The top's build goes on from global route: detailed routing, the repair, clock,
   setup and slew stages, final and GDS, and its sign-off have not run yet.
 - The slew stage has run only on the lane copy above, not on the top.

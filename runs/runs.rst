@@ -343,12 +343,12 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-14
      - sheriff_rtm
-     - the top rebuilt on route-14's lane with the slew stage of a97878a; global route's f200 session,
-       the rest in progress
+     - the top rebuilt on route-14's lane with the slew stage of a97878a; global route, the rest in
+       progress
      - global route: CCLK -33.7 (u_rec_merge.sent), LCLK_F +28.9, as route-13
      - -34.5 (global route)
      - n/a
-     - 539 in 450 gcells (f200 session)
+     - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session, as route-13
      - n/a
      - n/a
 
