@@ -75,6 +75,16 @@ The shift hold session (1,918 s) also gave route-13's result, an overflow of 550
 hold from -43.5 to +17.8 ps at SS and from -92.2 to -60.2 ps at FF (399 endpoints, ``u_hist.rdata_q[44]`` to
 ``u_hist.macro_wdata[44]`` the worst).
 
+Detailed routing ended as route-13's did, with 20,431 violations after its first iteration and one left
+after the last (2,156 s, against 4,469 s on route-13's machine), and the routing repair session left 0 after
+routing 263 nets again (1,092 s). The repair stage's f200 session (1,776 s) gave route-13's figures::
+
+    figure                  before                     after
+    CCLK setup at SS        -74.7 ps (240 endpoints)   -43.8 ps (2)
+    hold at FF              -49.5 ps                   +2.4 ps
+    edits                                              1,019 cells swapped, 5 sized for slew, 4 hold buffers
+                                                       removed, 3,094 nets routed again, 0 router violations
+
 The sdc check's two 'tool:' rows were tried again, in an early run of the top's synthesis netlist on the
 rebuilt lane's views, with the same result: at SS the descriptor inputs read a written minimum of 0.4846 ns
 (maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
@@ -100,6 +110,6 @@ the lane's check arcs, and the top, which derates only delays, never adds them b
 Not run or not finished
 -----------------------
 
-- The top's build goes on from global route: detailed routing, the repair, clock,
-  setup and slew stages, final and GDS, and its sign-off have not run yet.
+- The top's build goes on from the repair stage's shift session: the rest of that stage, the clock, setup
+  and slew stages, final and GDS, and its sign-off have not run yet.
 - The slew stage has run only on the lane copy above, not on the top.
