@@ -85,6 +85,10 @@ routing 263 nets again (1,092 s). The repair stage's f200 session (1,776 s) gave
     edits                                              1,019 cells swapped, 5 sized for slew, 4 hold buffers
                                                        removed, 3,094 nets routed again, 0 router violations
 
+The shift session (73 cells swapped, 2 sized, 10 nets routed again, 1,261 s) and the f100 session (2 nets
+routed again, 1,243 s) then ended as route-13's: hold +12.1 ps at FF in both, CCLK setup -24.3 ps at SS on
+``own_ready``, 0 router violations, and one pin over the stage's slew limit.
+
 The sdc check's two 'tool:' rows were tried again, in an early run of the top's synthesis netlist on the
 rebuilt lane's views, with the same result: at SS the descriptor inputs read a written minimum of 0.4846 ns
 (maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
@@ -110,6 +114,6 @@ the lane's check arcs, and the top, which derates only delays, never adds them b
 Not run or not finished
 -----------------------
 
-- The top's build goes on from the repair stage's shift session: the rest of that stage, the clock, setup
-  and slew stages, final and GDS, and its sign-off have not run yet.
+- The top's build goes on from the clock stage: the clock, setup and slew stages, final and GDS, the hand-off
+  views and constraints, and the top's sign-off have not run yet, nor flat timing or the hand-off timing.
 - The slew stage has run only on the lane copy above, not on the top.

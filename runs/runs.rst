@@ -344,11 +344,11 @@ from the lane's global route. DRC counts in the table are the router's own; sign
    * - route-14
      - sheriff_rtm
      - the top rebuilt on route-14's lane with the slew stage of a97878a; detailed route and the repair
-       stage's f200 session, the rest in progress
-     - repair stage (f200): CCLK -43.8; global route: CCLK -33.7 (u_rec_merge.sent), LCLK_F +28.9, as
+       stage, the rest in progress
+     - repair stage: CCLK -24.3 (own_ready), as route-13; global route: CCLK -33.7 (u_rec_merge.sent), LCLK_F +28.9, as
        route-13
-     - -68.1 (repair stage, f200)
-     - +2.4 at FF after the repair stage's f200 session
+     - -24.3 (repair stage)
+     - +12.1 at FF after the repair stage
      - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session, as route-13
      - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
      - n/a
