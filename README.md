@@ -25,13 +25,13 @@ of the design review): a merge stage's readies after an idle cycle, the referenc
 against, and the captured lane-clock count under a lane reset. The hand-off constraints are now written for
 each mode and corner (row 30). The bench, coverage and mutants rows below are of this RTL. Route-13's lane,
 laid out from it with the repair stage's hold margin raised to 12 ps, ends SIGNOFF PASS in one complete run,
-and its project checks pass on its netlist; the lane rows give its figures where they name route-13. Route-13's
-top on this RTL was routed clean and taken through the repair, clock and setup stages to GDS. Its sign-off
-run passed slack, DRC and LVS and failed electrical on one pin over the slew limit, and the build machine,
-with that top's databases and the run's log, was replaced before the run's last checks and verdict were
-read. Route-14 builds both levels again from the sources on the new machine: its lane gave route-13's
-figures at every stage and SIGNOFF PASS again, and its top, with a new slew stage for such nets, is still
-being built. The last top with a complete sign-off run is
+and its project checks pass on its netlist; the lane rows give its figures where they name route-13.
+Route-13's top on this RTL was routed clean and taken through the repair, clock and setup stages to GDS. Its
+sign-off run passed slack, DRC and LVS and failed electrical on one pin over the slew limit, and the build
+machine, with that top's databases and the run's log, was replaced before the run's last checks and verdict
+were read. Route-14 builds both levels again from the sources on the new machine: its lane gave route-13's
+figures at every stage and SIGNOFF PASS again, and its top, with a new slew stage for such nets, has reached
+the clock stage with route-13's figures at every stage so far. The last top with a complete sign-off run is
 route-12's (c5b4141), built from the RTL of 92e9631, which has the three faults, on route-9's lane, and the
 top rows that name route-12 are its figures.
 
