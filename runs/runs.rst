@@ -345,8 +345,8 @@ from the lane's global route. DRC counts in the table are the router's own; sign
      - sheriff_rtm
      - the top rebuilt on route-14's lane with the slew stage of a97878a; detailed route and the repair
        stage, the rest in progress
-     - repair stage: CCLK -24.3 (own_ready), as route-13; global route: CCLK -33.7 (u_rec_merge.sent), LCLK_F +28.9, as
-       route-13
+     - repair stage: CCLK -24.3 (own_ready), as route-13; global route: CCLK -33.7 (u_rec_merge.sent),
+       LCLK_F +28.9, as route-13
      - -24.3 (repair stage)
      - +12.1 at FF after the repair stage
      - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session, as route-13

@@ -18,9 +18,12 @@ set slew_limit_ps [flow_env FLOW_SLEW_LIMIT 320]
 set_max_transition [expr {$slew_limit_ps * 0.95}] [current_design]
 report_eco_timing $build_dir/eco_slew_before_$mode.txt $scenes
 
-# violating load pins by net
+# Violating load pins by net. Clock nets are left out, since a repeater there would undo the clock stage's
+# balance; their drivers were sized in the repair stage. So are the pins of the lanes and macros, whose views
+# set no limit of their own and which only this stage's design-wide limit would judge.
 proc slew_violators {} {
   set nets [dict create]
+  set block_pins 0
   foreach name [slew_violator_pins] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
@@ -30,16 +33,24 @@ proc slew_violators {} {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
-    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $name
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      incr block_pins
+      continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
+      puts "flow: $name over the slew limit is on clock net $net_name, left as it is"
+      continue
+    }
+    dict lappend nets $net_name $name
   }
+  puts "flow: $block_pins pins of lanes and macros over this stage's limit, left as they are"
   return $nets
 }
 
-proc pin_point {block name} {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "flow: no pin $name in the database"
-  }
+# a timing pin's place in database units; names of pins on the lanes differ between the two databases
+proc pin_point {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
@@ -98,13 +109,13 @@ if {[dict size $violators]} {
       puts "flow: $net_name over the slew limit has no driving cell, left as it is"
       continue
     }
-    set driver_inst [$block findInst [get_full_name [$driver instance]]]
-    set from [pin_point $block [get_full_name $driver]]
+    set driver_inst [sta::sta_to_db_inst [$driver instance]]
+    set from [pin_point $driver]
+    lassign $from x0 y0
     set farthest {}
     set reach -1
     foreach load $loads {
-      lassign $from x0 y0
-      lassign [pin_point $block $load] x1 y1
+      lassign [pin_point [sta::find_pin $load]] x1 y1
       set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       if {$distance > $reach} {
         set reach $distance
@@ -120,9 +131,10 @@ if {[dict size $violators]} {
     regexp {_ASAP7_75t_(SL|L|R)$} [[$driver_inst getMaster] getName] -> flavour
     set slew_before [slew_ratio [$driver instance]]
     set location [lmap value $point {ord::dbu_to_microns $value}]
+    set load_pins [lmap load $loads {sta::find_pin $load}]
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$flavour] 0] -buffer_name slew_buffer_ \
-      -net_name slew_net_ -load_pins [get_pins $loads] -location $location
-    set buffer [get_nets -of_objects [lindex [get_pins $loads] 0]]
+      -net_name slew_net_ -load_pins $load_pins -location $location
+    set buffer [get_nets -of_objects [lindex $load_pins 0]]
     set buffer_cell [[lindex [get_pins -of_objects $buffer -filter "direction == output"] 0] instance]
     lappend inserted [get_full_name $buffer_cell]
     puts [format "flow: %s behind %s at (%.1f, %.1f) um, %d loads, %.2f of the limit before" \
