@@ -89,6 +89,19 @@ The shift session (73 cells swapped, 2 sized, 10 nets routed again, 1,261 s) and
 routed again, 1,243 s) then ended as route-13's: hold +12.1 ps at FF in both, CCLK setup -24.3 ps at SS on
 ``own_ready``, 0 router violations, and one pin over the stage's slew limit.
 
+The clock stage moved 2 port registers and routed its changes with 0 violations, and the setup stage
+swapped route-13's two cells on ``own_ready``'s path from R to L, which left CCLK setup at +15.7 ps at SS and
+hold at +11.6 ps at FF, as in route-13.
+
+The slew stage was first tried on a copy of the repaired top. It stopped on a lane pin whose name differs
+between the timer and the database. Run again, it put 53 repeaters on nets whose only failing pins were lane
+pins: 49 ``scan_in`` pins, three ``test_mode`` pins on one net, two ``hist_ready`` pins, and ``wire21251/A``,
+the one cell pin. With the stage's design-wide limit of 304 ps, the lanes' ``scan_in`` pins read up to 8.5
+times the limit (about 2.6 ns at SS), on the wires from the scan input buffers to every lane, worst at
+lanes 0 and 7. The lanes' views give those pins no limit of their own, so neither the repair stage
+nor sign-off judges them. The stage now leaves lane and macro pins and clock nets alone (21514b2), and the
+build's own slew stage was started again on the setup stage's database with that change.
+
 The sdc check's two 'tool:' rows were tried again, in an early run of the top's synthesis netlist on the
 rebuilt lane's views, with the same result: at SS the descriptor inputs read a written minimum of 0.4846 ns
 (maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
@@ -114,6 +127,7 @@ the lane's check arcs, and the top, which derates only delays, never adds them b
 Not run or not finished
 -----------------------
 
-- The top's build goes on from the clock stage: the clock, setup and slew stages, final and GDS, the hand-off
-  views and constraints, and the top's sign-off have not run yet, nor flat timing or the hand-off timing.
-- The slew stage has run only on the lane copy above, not on the top.
+- The top's build goes on from the slew stage: its result, final and GDS, the hand-off views and
+  constraints, and the top's sign-off have not been read or run yet, nor flat timing or the hand-off timing.
+- The slow edges at the lanes' ``scan_in`` pins (up to about 2.6 ns at SS in the slew stage's timing) are
+  judged by no check, and no repeater has been put on them.

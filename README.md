@@ -132,7 +132,9 @@ Open, each with its figure in signoff/pending:
   serves. The build machine was replaced before the run's last checks were read, and every database of that
   top was lost, so the top is being built again from the sources (route-14). A slew stage after the setup
   stage now puts a repeater halfway along such a net (a97878a). It has run on a copy of the lane's routed
-  database only, not yet on the top.
+  database only, not yet on the top. On the repaired top, its design-wide limit showed the lanes' scan_in
+  pins at up to about 2.6 ns at SS, which no check judges, since the lanes' views set no limit there; they
+  have no repeater (route-14).
 - The delivered constraints at FF do not give flat timing's descriptor hold. Timed with the lanes' views
   they read +13.0 ps (f200) and +12.3 ps (f100), and read flat, with each lane's clock pin taken as the first
   leaf behind it, -8.2 and -8.1 ps. The views fold the lane's clock insertion into the hold check, where the
