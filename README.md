@@ -131,8 +131,8 @@ Open, each with its figure in signoff/pending:
   limit (362.4 ps at SS against 320 ps), on a 159 um net down the clock channel that no larger driver
   serves. The build machine was replaced before the run's last checks were read, and every database of that
   top was lost, so the top is being built again from the sources (route-14). A slew stage after the setup
-  stage now puts a repeater halfway along such a net (a97878a). It has run on a copy of the lane's routed
-  database only, not yet on the top. On the repaired top, its design-wide limit showed the lanes' scan_in
+  stage now puts a repeater halfway along such a net (a97878a). It was tried on copies of the lane's and the
+  repaired top's databases, and its run on route-14's top had not ended when this was written. On the repaired top, its design-wide limit showed the lanes' scan_in
   pins at up to about 2.6 ns at SS, which no check judges, since the lanes' views set no limit there; they
   have no repeater (route-14).
 - The delivered constraints at FF do not give flat timing's descriptor hold. Timed with the lanes' views
