@@ -102,6 +102,11 @@ lanes 0 and 7. The lanes' views give those pins no limit of their own, so neithe
 nor sign-off judges them. The stage now leaves lane and macro pins and clock nets alone (21514b2), and the
 build's own slew stage was started again on the setup stage's database with that change.
 
+So started, its f200 session (1,304 s) left 54 lane pins alone and put one repeater on ``wire21251``'s net,
+at (523.2, 81.5) um in the clock channel, routed 2 nets with 0 router violations, and kept CCLK setup at
++15.6 ps at SS and hold at +11.6 ps at FF. The stage's slew counts after it (58 pins at SS, 51 at FF) are
+lane pins under its design-wide limit.
+
 The sdc check's two 'tool:' rows were tried again, in an early run of the top's synthesis netlist on the
 rebuilt lane's views, with the same result: at SS the descriptor inputs read a written minimum of 0.4846 ns
 (maximum 0.8446 ns in f200 and 1.067 ns in f100) against at most 0.04, and the lanes' lane-clock scan outputs
@@ -127,7 +132,7 @@ the lane's check arcs, and the top, which derates only delays, never adds them b
 Not run or not finished
 -----------------------
 
-- The top's build goes on from the slew stage: its result, final and GDS, the hand-off views and
+- The top's build goes on from the slew stage's shift session: final and GDS, the hand-off views and
   constraints, and the top's sign-off have not been read or run yet, nor flat timing or the hand-off timing.
 - The slow edges at the lanes' ``scan_in`` pins (up to about 2.6 ns at SS in the slew stage's timing) are
   judged by no check, and no repeater has been put on them.
