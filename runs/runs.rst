@@ -343,13 +343,33 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-14
      - sheriff_rtm
-     - the top rebuilt on route-14's lane with the slew stage of a97878a; detailed route and the repair
-       stage, the rest in progress
+     - the top rebuilt on route-14's lane with the slew stage of a97878a; detailed route, the repair, clock
+       and setup stages and the slew stage's f200 session, then lost with the build machine
      - repair stage: CCLK -24.3 (own_ready), as route-13; global route: CCLK -33.7 (u_rec_merge.sent),
        LCLK_F +28.9, as route-13
      - -24.3 (repair stage)
      - +12.1 at FF after the repair stage
      - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session, as route-13
+     - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
+     - n/a
+
+   * - route-15
+     - rtm_lane
+     - route-14's lane rebuilt from the same sources on another new build machine, complete sign-off run
+     - sign-off: +31.9, as route-14
+     - 0 (sign-off)
+     - +0.3 at sign-off, the worst of every mode, as route-14
+     - 0
+     - 0 after 6 iterations (25,496 after the first)
+     - 8,807.2 (sign-off record)
+
+   * - route-15
+     - sheriff_rtm
+     - the top rebuilt on route-15's lane; detailed route and the repair stage, the rest in progress
+     - repair stage: CCLK -24.3 (own_ready); global route: CCLK -33.7, LCLK_F +28.9, as route-14
+     - -24.3 (repair stage)
+     - n/a
+     - 539 in 450 gcells (f200 session), 550 in 421 after the shift hold session, as route-14
      - 0 after the routing repair session (1 after detailed route, 20,431 after its first iteration)
      - n/a
 
@@ -398,5 +418,7 @@ Records
   the build machine, and the hand-off constraints timed with the lanes' views and flat.
 - :doc:`route-14` both levels rebuilt from the sources on a new build machine, the lane's sign-off again, and
   a slew stage that puts a repeater on a net that no driver size serves.
+- :doc:`route-15` both levels rebuilt again on another new build machine, with route-14's figures, and the
+  lane's sign-off again.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and is committed as that command leaves it.

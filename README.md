@@ -29,9 +29,11 @@ and its project checks pass on its netlist; the lane rows give its figures where
 Route-13's top on this RTL was routed clean and taken through the repair, clock and setup stages to GDS. Its
 sign-off run passed slack, DRC and LVS and failed electrical on one pin over the slew limit, and the build
 machine, with that top's databases and the run's log, was replaced before the run's last checks and verdict
-were read. Route-14 builds both levels again from the sources on the new machine: its lane gave route-13's
-figures at every stage and SIGNOFF PASS again, and its top, with a new slew stage for such nets, has reached
-the clock stage with route-13's figures at every stage so far. The last top with a complete sign-off run is
+were read. Route-14 built both levels again from the sources on a new machine: its lane gave route-13's
+figures at every stage and SIGNOFF PASS again, and its top, with a new slew stage for such nets, reached the
+slew stage's f200 session with route-13's figures before that machine was replaced too. Route-15 builds both
+levels again: its lane gave route-14's figures and SIGNOFF PASS, and its top has passed the repair stage with
+route-14's figures. The new top has not finished. The last top with a complete sign-off run is
 route-12's (c5b4141), built from the RTL of 92e9631, which has the three faults, on route-9's lane, and the
 top rows that name route-12 are its figures.
 
@@ -95,7 +97,7 @@ The route-7 to route-12 figures come from [runs/route-7.rst](runs/route-7.rst),
 [runs/route-8.rst](runs/route-8.rst), [runs/route-9.rst](runs/route-9.rst),
 [runs/route-10.rst](runs/route-10.rst), [runs/route-11.rst](runs/route-11.rst) and
 [runs/route-12.rst](runs/route-12.rst), route-13's from [runs/route-13.rst](runs/route-13.rst), route-14's from
-[runs/route-14.rst](runs/route-14.rst), and the
+[runs/route-14.rst](runs/route-14.rst), route-15's from [runs/route-15.rst](runs/route-15.rst), and the
 earlier runs' figures come from their records listed in [runs/runs.rst](runs/runs.rst). Route-7's lane is from
 the flow of commit 505dd4d, its top from c8ace72 and 63525ec (the lane and scan clock trunks); route-8's lane
 is route-7's placement with the tree stage of e7a3410; route-9's lane is route-8's routed lane through the
@@ -105,7 +107,9 @@ sources of 40e46e7 on route-9's lane; route-11's top is route-10's detailed rout
 c5b4141; and the runs of route-10 to route-12 use the bench of ae58a5a. Route-13's lane is built from the
 sources of 1ff3c80 (the RTL of 6528052) and signed off with the configuration and bench of edb950a. Route-13's
 top is built on that lane with the flow of 182b560 through the clock stage and the setup stage of 9fd33d5,
-and its hand-off constraints are timed with the scripts of 303b5e6.
+and its hand-off constraints are timed with the scripts of 303b5e6. Route-15 builds both levels from the
+sources of d2921fc. Every ECO stage in the tree runs in the make chain. The ECO stage of eco-1 and eco-2,
+which never finished a round and was removed in 6179418, runs at that commit's parent, 6179418^.
 
 ## Closed and open
 
@@ -130,11 +134,14 @@ Open, each with its figure in signoff/pending:
   their own timing. Its sign-off run passed slack, DRC and LVS and failed electrical on one pin over the slew
   limit (362.4 ps at SS against 320 ps), on a 159 um net down the clock channel that no larger driver
   serves. The build machine was replaced before the run's last checks were read, and every database of that
-  top was lost, so the top is being built again from the sources (route-14). A slew stage after the setup
-  stage now puts a repeater halfway along such a net (a97878a). It was tried on copies of the lane's and the
-  repaired top's databases, and its run on route-14's top had not ended when this was written. On the repaired top, its design-wide limit showed the lanes' scan_in
-  pins at up to about 2.6 ns at SS, which no check judges, since the lanes' views set no limit there; they
-  have no repeater (route-14).
+  top was lost. A slew stage after the setup stage now puts a repeater halfway along such a net (a97878a).
+  On route-14's rebuilt top its f200 session put one repeater on that net, routed with 0 violations, and
+  left CCLK setup at +15.6 ps at SS and hold at +11.6 ps at FF. That machine was replaced in turn before the
+  stage's shift session, and route-15's top, built again from the sources, has passed the repair stage with
+  route-14's figures. Its clock, setup and slew stages, final, GDS, hand-off, sign-off, flat timing and
+  hand-off timing are still to run. On the repaired top, the slew stage's design-wide limit showed the
+  lanes' scan_in pins at up to about 2.6 ns at SS, which no check judges, since the lanes' views set no limit
+  there; they have no repeater (route-14).
 - The delivered constraints at FF do not give flat timing's descriptor hold. Timed with the lanes' views
   they read +13.0 ps (f200) and +12.3 ps (f100), and read flat, with each lane's clock pin taken as the first
   leaf behind it, -8.2 and -8.1 ps. The views fold the lane's clock insertion into the hold check, where the
