@@ -46,12 +46,19 @@ The shift hold session (1,865 s) left route-14's overflow of 550 in 421 gcells. 
 20,431 violations after its first iteration and one after the last (2,100 s), and the routing repair session
 left 0 (1,124 s). The repair stage's three sessions (1,850, 1,003 and 1,015 s) ended as route-14's: CCLK setup
 -24.3 ps at SS on ``own_ready``, 0 router violations, and ``wire21252``, a BUFx24, over the stage's slew limit
-with no larger size to help. The clock stage was running when this was written.
+with no larger size to help. The clock stage (15 and 8 nets routed again, 0 violations), the setup stage (2
+swaps, CCLK setup +15.7 ps at SS) and the slew stage (one repeater on ``net21251``, 2 nets routed, 0
+violations, CCLK setup +15.6 ps at SS) followed, and final and GDS were written.
+
+``signoff run signoff/sheriff_rtm.toml -j 6 --only slack,electrical,...`` passed electrical (19 of 19) and
+slack (63 of 63), with hold +11.8 ps at FF in f200 and f100 and +7.5 ps in shift. Its other checks had not
+ended when this was written. The scan shift simulation passed 68 of 68 chains on the top's netlist and the
+four-state simulation passed on both levels.
 
 Not run or not finished
 -----------------------
 
-- The top's build goes on from the clock stage, then the setup and slew stages, final and GDS. The hand-off views and constraints, the top's sign-off,
-  the project's checks on its netlist, flat timing and the hand-off timing have not been run.
+- The top's complete sign-off run, the clock switch check, flat timing and the hand-off timing have not been
+  run, and the hand-off views and constraints were still being written.
 - The slow edges at the lanes' ``scan_in`` pins (up to about 2.6 ns at SS in route-14's slew stage timing)
   are judged by no check, and no repeater has been put on them.

@@ -365,7 +365,7 @@ from the lane's global route. DRC counts in the table are the router's own; sign
 
    * - route-15
      - sheriff_rtm
-     - the top rebuilt on route-15's lane; detailed route and the repair stage, the rest in progress
+     - the top rebuilt on route-15's lane; through the slew stage to GDS, sign-off in progress
      - repair stage: CCLK -24.3 (own_ready); global route: CCLK -33.7, LCLK_F +28.9, as route-14
      - -24.3 (repair stage)
      - n/a

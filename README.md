@@ -29,11 +29,8 @@ and its project checks pass on its netlist; the lane rows give its figures where
 Route-13's top on this RTL was routed clean and taken through the repair, clock and setup stages to GDS. Its
 sign-off run passed slack, DRC and LVS and failed electrical on one pin over the slew limit, and the build
 machine, with that top's databases and the run's log, was replaced before the run's last checks and verdict
-were read. Route-14 built both levels again from the sources on a new machine: its lane gave route-13's
-figures at every stage and SIGNOFF PASS again, and its top, with a new slew stage for such nets, reached the
-slew stage's f200 session with route-13's figures before that machine was replaced too. Route-15 builds both
-levels again: its lane gave route-14's figures and SIGNOFF PASS, and its top has passed the repair stage with
-route-14's figures. The new top has not finished. The last top with a complete sign-off run is
+were read. Route-15 builds both levels again from the sources with a slew stage for such nets: its lane gave
+route-13's figures and SIGNOFF PASS, and its top reached GDS but has no complete sign-off run. The last top with a complete sign-off run is
 route-12's (c5b4141), built from the RTL of 92e9631, which has the three faults, on route-9's lane, and the
 top rows that name route-12 are its figures.
 
@@ -109,7 +106,7 @@ sources of 1ff3c80 (the RTL of 6528052) and signed off with the configuration an
 top is built on that lane with the flow of 182b560 through the clock stage and the setup stage of 9fd33d5,
 and its hand-off constraints are timed with the scripts of 303b5e6. Route-15 builds both levels from the
 sources of d2921fc. Every ECO stage in the tree runs in the make chain. The ECO stage of eco-1 and eco-2,
-which never finished a round and was removed in 6179418, runs at that commit's parent, 6179418^.
+which never finished a round and was removed in 6179418, runs at that commit's parent, 2faf160.
 
 ## Closed and open
 
@@ -135,11 +132,10 @@ Open, each with its figure in signoff/pending:
   limit (362.4 ps at SS against 320 ps), on a 159 um net down the clock channel that no larger driver
   serves. The build machine was replaced before the run's last checks were read, and every database of that
   top was lost. A slew stage after the setup stage now puts a repeater halfway along such a net (a97878a).
-  On route-14's rebuilt top its f200 session put one repeater on that net, routed with 0 violations, and
-  left CCLK setup at +15.6 ps at SS and hold at +11.6 ps at FF. That machine was replaced in turn before the
-  stage's shift session, and route-15's top, built again from the sources, has passed the repair stage with
-  route-14's figures. Its clock, setup and slew stages, final, GDS, hand-off, sign-off, flat timing and
-  hand-off timing are still to run. On the repaired top, the slew stage's design-wide limit showed the
+  Route-15's top reached GDS through it, with one repeater on that net routed with 0 violations and CCLK
+  setup +15.6 ps at SS in the stage's own timing. A sign-off run of its slack and electrical checks alone
+  passed both (hold +11.8 ps at FF), and its complete sign-off, flat timing and hand-off timing have not been
+  run. On the repaired top, the slew stage's design-wide limit showed the
   lanes' scan_in pins at up to about 2.6 ns at SS, which no check judges, since the lanes' views set no limit
   there; they have no repeater (route-14).
 - The delivered constraints at FF do not give flat timing's descriptor hold. Timed with the lanes' views
